@@ -285,7 +285,8 @@ after it.
 - The input pads pass a falling edge about 0.6 ns slower than a rising one
   at the slow corner. Each inverter copy and lockup latch more than 0.15 ns
   behind its tree's mean is moved up its branch, below the root and within
-  200 um, to the net that arrives early by that excess (28 moved).
+  200 um for a latch and 1,000 um for an inverter, to the net that arrives
+  early by that excess (35 moved).
 - The buffer macros' clock pins are taken off before the tree and hung on
   the tree buffer that lands them 0.30 ns ahead of the register mean at the
   slow corner, as hold margin for the macros' 0.7 to 1.0 ns input hold.
@@ -298,25 +299,26 @@ after it.
 
 The table below gives insertion from the pad and skew over all sinks of
 each tree, with the lanes' own insertion added and the macro pins counted,
-on extracted parasitics (run T2).
+on extracted parasitics (run R2).
 
 ========  ======  ===========  ===========  ===========  ===========
 Tree      Corner  Min (ns)     Mean (ns)    Max (ns)     Skew (ns)
 ========  ======  ===========  ===========  ===========  ===========
-core      slow    3.333        3.711        4.629        1.296
-core      fast    1.477        1.629        2.041        0.564
-capture   slow    1.782        1.986        2.679        0.897
-capture   fast    0.737        0.833        1.123        0.386
-link      slow    2.334        2.730        3.452        1.118
-link      fast    1.025        1.186        1.498        0.472
-spi       slow    1.375        1.420        2.092        0.716
+core      slow    3.326        3.658        4.644        1.318
+core      fast    1.469        1.590        2.022        0.553
+capture   slow    1.803        2.276        2.771        0.968
+capture   fast    0.752        0.938        1.157        0.405
+link      slow    2.378        2.766        3.479        1.101
+link      fast    1.041        1.199        1.500        0.459
+spi       slow    1.356        1.400        2.069        0.713
 ========  ======  ===========  ===========  ===========  ===========
 
 Every insertion meets its limit. The skew limits are met at the fast
 corner and missed at the slow one. The core figure spans the buffer
 macros' pins, placed 0.3 ns early, and the chain heads in the south band,
-and the link figure the DDR half registers, which must trail their selects.
-Scan hold in the shift mode is not repaired by the flow.
+which trail the core mean by 0.99 ns and miss sign-off's port-skew limit.
+The link figure spans the DDR half registers, which must trail their
+selects. Scan hold in the shift mode is not repaired by the flow.
 
 8.9 Routing and finishing
 -------------------------
@@ -325,36 +327,38 @@ Before global routing an ``sg13g2_antennanp`` is placed beside every lane
 input pin and beside every gate that a lane output drives (400 diodes),
 since the lane's abstract carries no antenna figures. Global routing uses
 Metal2 to TopMetal1 with adjustments of 0.65, 0.50 and 0.15 on Metal2,
-Metal3 and above. Hold is repaired once more on the routed estimates, with
-the trunk rule taken off for the repair because ``repair_timing`` stops on
-a net that carries one (ODB-0445). Antenna repair follows, and detailed
-routing repeats while ``check_antennas`` finds a violation. The rows are
-filled with ``sg13g2_fill_*`` cells only.
+Metal3 and above. Slew, capacitance and hold are repaired once more on the
+routed estimates, with the trunk rule taken off for the repair because
+``repair_timing`` stops on a net that carries one (ODB-0445). Antenna
+repair follows, and detailed routing repeats while ``check_antennas`` finds
+a violation. The rows are filled with ``sg13g2_fill_*`` cells only.
 
 The GDS merges the kit's cells, pads, bond pads and buffer macros with the
-lane's GDS (``make top-gds``). The kit's seal ring is flattened into the top
-cell, and the kit's filler adds Metal1 to TopMetal2 fill inside it. Activ
-and GatPoly are not filled. The following table gives the results of run T2.
+lane's GDS (``make top-gds``). The kit's seal ring is copied into the top
+cell as trapezoids, so that no ring reaches the GDS as a polygon with a cut
+line. The kit's filler then adds Metal1 to TopMetal2 fill inside the ring.
+Activ and GatPoly are not filled. The following table gives the results of
+run R2.
 
 ================================  ================================
 Item                              Value
 ================================  ================================
 Standard cells after placement    17,019, of which 1,707 buffers
 Cell area after placement         410,281 um2
-Hold cells                        204, 0.75% of cell area
+Hold cells                        226, 0.83% of cell area
 Global-route overflow             0
-Wire length                       2,083,658 um (global route)
+Wire length                       2,095,819 um (global route)
 Router violations                 0
 Antenna violations                0
-Setup WNS, ``core_clk``           +1.580 ns slow, +2.956 ns typical
-Hold WNS, ``core_clk``            +0.019 ns slow, -0.002 ns fast
-Link outputs, setup               -0.835 ns slow
-Link outputs, hold                +0.017 ns fast
+Setup WNS, ``core_clk``           +2.061 ns slow, +2.716 ns fast
+Hold WNS, ``core_clk``            +0.014 ns slow, -0.005 ns fast
+Link outputs, setup               -0.851 ns slow
+Link outputs, hold                +0.009 ns fast
 ================================  ================================
 
 The link outputs are timed with one corner in a session, since a generated
 clock's latency mixes the corners of a session. With seven delay stages the
-data lands up to 0.84 ns late at the slow corner and 0.02 ns inside the
+data lands up to 0.85 ns late at the slow corner and 0.01 ns inside the
 window at the fast one. A stage adds about 0.57 ns at the slow corner and
 0.24 ns at the fast one, so no stage count meets both ends. The output pads
 into 8 pF rise about 1 ns slower than they fall, which takes that much of

@@ -9,7 +9,7 @@ Chip clock trees: late edges and roots
 1. Result
 =========
 
-The trees of run T2 meet every insertion limit and the fast-corner skew
+The trees of run R2 meet every insertion limit and the fast-corner skew
 limits, and miss the skew limits at the slow corner by 0.4 to 0.6 ns. Four
 causes were found and mended on the way. The figures below are sink
 arrivals from the pad at the slow corner, with the lanes' own insertion
@@ -62,15 +62,15 @@ gets its buffer (it drove 602 fF against 512 fF).
 ==========
 
 The following table gives the skew at the slow corner, on placement
-estimates for the first two columns and extracted for run T2.
+estimates for the first two columns and extracted for run R2.
 
 ============  =============  =============  =============
-Tree          First tree     All fixes,     Run T2,
+Tree          First tree     All fixes,     Run R2,
                              placement      extracted
 ============  =============  =============  =============
-core          2.040 ns       1.068 ns       1.296 ns
-adc capture   1.278 ns       0.646 ns       0.897 ns
-link          1.405 ns       0.737 ns       1.118 ns
+core          2.040 ns       1.068 ns       1.318 ns
+adc capture   1.278 ns       0.646 ns       0.968 ns
+link          1.405 ns       0.737 ns       1.101 ns
 ============  =============  =============  =============
 
 4. Open

@@ -85,8 +85,6 @@ proc build_trunk {net path prefix} {
     foreach pin {A X} {
       [[$buffer findITerm $pin] getNet] setSigType CLOCK
     }
-  }
-  foreach buffer $buffers {
     lassign [$buffer getLocation] x y
     utl::report [format "%s at %.1f %.1f" [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
@@ -94,9 +92,9 @@ proc build_trunk {net path prefix} {
   return $net
 }
 
-# The DDR mux selects come off the link branch here and go onto its root
-# net once the tree is built, so that the half registers sit at the leaves
-# and switch after the selects.
+# The DDR mux selects come off the link branch here and go next to its root
+# once the tree is built, so that the half registers sit at the leaves and
+# switch after the selects.
 set link_net [output_net $link_root_cell]
 set ddr_selects {}
 foreach pin [$link_net getITerms] {
@@ -115,10 +113,10 @@ set link_root [build_trunk $link_net $link_trunk link_trunk]
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-# Falling-edge registers hang on one inverter each group of RTL. Each
+# The falling-edge registers of an RTL block share one clock inverter. Each
 # inverter is split into copies of at most one cluster of registers, placed
 # among them, so that the tree builder balances the copies' inputs with the
-# other registers. Left whole, the inverter drove 24 flops and arrived
+# other registers. Left whole, an inverter drove 24 flops and arrived
 # 1.2 ns late.
 set tree_nets [list $core_root [output_net $capture_root_cell] $link_root [output_net $spi_root_cell]]
 set inverter_master [[ord::get_db] findMaster $clock_inverter_cell]
@@ -232,7 +230,7 @@ foreach k {0 1} {
 # ---------------------------------------------------------------------------
 # Each SRAM clock pin goes onto the tree buffer within reach whose arrival
 # lands it nearest sram_clock_lead ahead of the mean of the tree's registers
-# at the slow corner. The macro's input hold of about 0.95 ns at that corner
+# at the slow corner. The macro's input hold of 0.7 to 1.0 ns at that corner
 # takes the lead as margin.
 proc tree_buffers {root_cell} {
   set found {}
@@ -267,9 +265,9 @@ proc register_mean {root_cell corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Tries the nearest few in arrival and keeps the one whose probe pin lands
+# Tries the nearest few in arrival and keeps the one that lands the pin
 # closest to the target.
-proc hang_on_tree {pin root_cell probe target tries} {
+proc hang_on_tree {pin root_cell target tries} {
   lassign [$pin getAvgXY] found pin_x pin_y
   set before [$pin getNet]
   set candidates {}
@@ -298,7 +296,7 @@ proc hang_on_tree {pin root_cell probe target tries} {
     }
     $pin connect [lindex $candidate 1]
     estimate_parasitics -placement
-    set miss [expr {abs([sink_arrival [sta_pin $probe] slow] - $target)}]
+    set miss [expr {abs([sink_arrival [sta_pin $pin] slow] - $target)}]
     if {$miss < $best_miss} {
       set best_miss $miss
       set best_net [lindex $candidate 1]
@@ -314,7 +312,7 @@ estimate_parasitics -placement
 set tree_root [dict create core $core_root_cell link $link_root_cell]
 foreach {pin tree} $sram_clocks {
   set root_cell [dict get $tree_root $tree]
-  hang_on_tree $pin $root_cell $pin [expr {[register_mean $root_cell slow] - $sram_clock_lead}] $sram_clock_tries
+  hang_on_tree $pin $root_cell [expr {[register_mean $root_cell slow] - $sram_clock_lead}] $sram_clock_tries
 }
 
 # The input pads pass a falling edge about 0.6 ns slower than a rising one

@@ -135,60 +135,67 @@ set tie_separation      5.0
 # in the channel between lane 1 and lane 2. The link trunk runs from the
 # split beside the adc_clk pad up the empty west side of the strip to the
 # DDR output cells under the link pads. Points are in um.
-set core_root_cell      u_clock_reset.u_core_clock_mux.u_mux
-set core_trunk          {2525 385  880 385  880 2223}
-set adc_split_cells     {u_clock_reset.u_adc_clock_mux.u_mux
-                         u_clock_reset.u_adc_capture_buffer.u_buffer
-                         u_clock_reset.u_adc_link_buffer.u_buffer}
-set adc_split_site      {366 1333}
-set link_root_cell      u_clock_reset.u_adc_link_buffer.u_buffer
-set link_trunk          {372 1345  372 4300  1180 4300}
-set spi_root_cell       u_clock_reset.u_spi_clock_mux.u_mux
-set capture_root_cell   u_clock_reset.u_adc_capture_buffer.u_buffer
-set ddr_select_pattern  {^u_link_framer\.(g_pin.*u_ddr|u_clock_ddr)\.u_mux$}
-set ddr_half_pattern    {\.u_ddr\.(low|high)_half}
-set trunk_step          400.0
-set fixed_cell_pattern  {\.u_delay\.|\.u_ddr\.u_mux$|u_clock_ddr\.u_mux$}
+set core_root_cell       u_clock_reset.u_core_clock_mux.u_mux
+set capture_root_cell    u_clock_reset.u_adc_capture_buffer.u_buffer
+set link_root_cell       u_clock_reset.u_adc_link_buffer.u_buffer
+set spi_root_cell        u_clock_reset.u_spi_clock_mux.u_mux
+set adc_split_cells      {u_clock_reset.u_adc_clock_mux.u_mux
+                          u_clock_reset.u_adc_capture_buffer.u_buffer
+                          u_clock_reset.u_adc_link_buffer.u_buffer}
+set adc_split_site       {366 1333}
+set core_trunk           {2525 385  880 385  880 2223}
+set link_trunk           {372 1345  372 4300  1180 4300}
+set trunk_step           400.0
 
 # The tree builder skips a net that one of its own buffers drives, so the
 # trunks use a cell outside its list.
-set trunk_cell          sg13g2_buf_16
-set tree_root_cell      sg13g2_buf_8
-set tree_cells          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_inverter_cell sg13g2_inv_4
-set inverter_reach      100.0
-set sram_clock_lead      0.30
-set sram_clock_reach   1200.0
-set sram_clock_tries   10
-set inverter_lead_floor 0.15
-
-# A lifted latch further from its new driver broke the 150 ps clock slew
-# limit at the typical corner. An inverter drives its register afresh and
-# may reach further, as the chain heads in the south band must.
-set lift_reach          200.0
-set inverter_lift_reach 1000.0
-set ddr_select_cell     sg13g2_buf_8
-
+set trunk_cell           sg13g2_buf_16
+set tree_root_cell       sg13g2_buf_8
+set tree_cells           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size     8
 set cts_cluster_diameter 100
 set cts_buffer_distance  250
 
 # Trunk nets are double spaced, and twice as wide below TopMetal1.
-set trunk_width         {Metal2:Metal5 *2 TopMetal1 *1}
-set trunk_spacing       *2
+set trunk_width          {Metal2:Metal5 *2 TopMetal1 *1}
+set trunk_spacing        *2
+
+# DDR output cells and delay chains
+set ddr_select_pattern   {^u_link_framer\.(g_pin.*u_ddr|u_clock_ddr)\.u_mux$}
+set ddr_half_pattern     {\.u_ddr\.(low|high)_half}
+set ddr_select_cell      sg13g2_buf_8
+set fixed_cell_pattern   {\.u_delay\.|\.u_ddr\.u_mux$|u_clock_ddr\.u_mux$}
+
+# Falling-edge sinks and buffer macro clocks
+set clock_inverter_cell  sg13g2_inv_4
+set inverter_reach       100.0
+set inverter_lead_floor  0.15
+set sram_clock_lead      0.30
+set sram_clock_reach     1200.0
+set sram_clock_tries     10
+
+# A lifted latch further from its new driver broke the 150 ps clock slew
+# limit at the typical corner. An inverter drives its register afresh and
+# may reach further, as the chain heads in the south band must.
+set lift_reach           200.0
+set inverter_lift_reach  1000.0
 
 # Tree targets in ns, from the pad
 set core_insertion_limit 5.9
 set core_skew_limit      0.8
 set adc_insertion_limit  3.5
 set adc_skew_limit       0.5
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
 set hold_margin          0.10
+set hold_buffer_share    10
 
 # Margins in percent: without them the buffer macros' outputs ended over
 # their 64 fF limit once routed.
 set slew_margin          30
 set cap_margin           20
-set hold_buffer_share    10
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -28,14 +28,25 @@ die = top.dbbox()
 width = die.width() - 2 * edge_box
 height = die.height() - 2 * edge_box
 
-# Sign-off allows extra shapes in the top cell alone, so the ring's cell is
-# flattened into it.
-ring = layout.add_pcell_variant(library, declaration.id(), {"w": f"{width}u", "l": f"{height}u"})
-instance = top.insert(pya.CellInstArray(ring, pya.Trans(pya.Point(0, 0))))
-instance.flatten(-1)
+# Sign-off allows extra shapes in the top cell alone, so the ring's shapes
+# are copied into it as trapezoids without holes. The cell's w is its extent
+# in y and its l in x; swapped, the ring crossed the die at mid-height.
+ring = layout.cell(layout.add_pcell_variant(library, declaration.id(), {"w": f"{height}u", "l": f"{width}u"}))
+extent = ring.dbbox()
+if extent.right > die.right or extent.top > die.top:
+    sys.exit(f"seal ring {extent} leaves the die {die}")
+
+pieces = 0
+for layer in layout.layer_indexes():
+    region = pya.Region(ring.begin_shapes_rec(layer))
+    for polygon in region.each_merged():
+        for piece in polygon.decompose_trapezoids():
+            top.shapes(layer).insert(piece)
+            pieces += 1
+layout.delete_cell_rec(ring.cell_index())
 layout.cleanup()
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 layout.write(target_file, options)
-print(f"seal ring {width + 2 * edge_box:.2f} x {height + 2 * edge_box:.2f} um in {top.name}")
+print(f"seal ring {extent.width():.2f} x {extent.height():.2f} um in {top.name}, {pieces} pieces")
