@@ -74,6 +74,13 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "the placement flow puts in the scan flops and threads the top's own segments between the lanes and the tail registers"
 
+# The stitching adds a lockup latch wherever a chain leaves a lane or
+# changes clock domain at the top.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch passes the bit on the opposite clock phase, so a hop between trees that arrive apart holds for half a cycle"
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
@@ -104,12 +111,6 @@ reason = "FIFO entries read only behind the synchronized write pointer, and held
 scheme = "other"
 from   = ["u_reg_file.spi_read_data"]
 reason = "the core loads the read holding register during the dummy byte and holds it until the frame ends, before spi_miso shifts it out"
-
-[[crossing]]
-scheme = "other"
-from   = ["adc_data", "spi_mosi", "rst_n"]
-modes  = ["shift"]
-reason = "the tester holds the functional pins still while it shifts, and the scan flops ignore their data inputs"
 
 # ---------------------------------------------------------------------------
 # Pad views per corner

@@ -183,6 +183,35 @@ place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - $bond_pad) 
   [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 remove_io_rows
 
+# Signal terminals on TopMetal1
+# place_bondpad draws each terminal on the bond pad's top layer. The pad
+# cell spans Metal2 to TopMetal2, so a signal terminal is redrawn on
+# TopMetal1 over the same square, which keeps every signal net within the
+# top's routing layers. Supply terminals stay on TopMetal2 with the grid.
+set terminal_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] == 0 || [lsearch -index 0 -not $boxes TopMetal2] >= 0} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      odb::dbBox_create $bpin $terminal_layer $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Lane column
 # ---------------------------------------------------------------------------
