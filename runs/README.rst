@@ -32,6 +32,10 @@ F1     das_lane    placement   +0.768    0         -0.540 ideal  --        --   
 R1     orbit_das   routed      -0.851    -5.639    -2.700 shift  --        0      414,960   sign-off on R1 without DRC and LVS:
                                                                                             link outputs miss setup and hold,
                                                                                             shift hold unrepaired
+R2     orbit_das   routed      -0.903    -5.972    -2.438 shift  0         0      410,281   sign-off on R2 without DRC: link
+                                                                                            outputs miss setup at slow, shift
+                                                                                            hold and chain-head port skew open;
+                                                                                            area at placement
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records
