@@ -29,6 +29,9 @@ L1     das_lane    routed      +0.569    0         +0.058 fast   0         0    
 F1     das_lane    placement   +0.768    0         -0.540 ideal  --        --     240,519   fixed outline 1,620 x 729.04 um,
                                                                                             row density 52.0%, floorplan check
                                                                                             36 of 36
+L2     das_lane    routed      +0.549    0         +0.110 fast   0         0      278,614   SIGNOFF PASS in the fixed outline;
+                                                                                            hold +0.272 slow, +0.187 typical;
+                                                                                            hold cells 2.97%; skew 0.302 ns
 R1     orbit_das   routed      -0.851    -5.639    -2.700 shift  --        0      414,960   sign-off on R1 without DRC and LVS:
                                                                                             link outputs miss setup and hold,
                                                                                             shift hold unrepaired
