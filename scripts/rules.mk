@@ -43,12 +43,20 @@ check-four-state-top:
 # ---------------------------------------------------------------------------
 # Flat timing, one session a mode and corner
 # ---------------------------------------------------------------------------
-check-flat-timing: $(CHECK_FLAT_RUNS)
+# Sign-off output of each level, which holds layout/final.v and
+# parasitics/CORNER.spef. Both must come from the same chip run.
+CHECK_FLAT_LANE ?= $(CHECK_ROOT)/build/signoff/das_lane
+CHECK_FLAT_TOP  ?= $(CHECK_ROOT)/build/signoff/orbit_das
+
+# Every session runs, so that one failing mode or corner hides no other.
+check-flat-timing:
+	@$(MAKE) --no-print-directory -C $(CHECK_ROOT) -k $(CHECK_FLAT_RUNS)
 
 $(CHECK_FLAT_RUNS): check-flat-%:
 	@mkdir -p $(CHECK_BUILD)/flat_timing
 	@cd $(CHECK_ROOT) && \
 	    FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	    FLAT_LANE_DIR=$(CHECK_FLAT_LANE) FLAT_TOP_DIR=$(CHECK_FLAT_TOP) \
 	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(CHECK_BUILD)/flat_timing/$*.log 2>&1; \
 	    status=$$?; \
