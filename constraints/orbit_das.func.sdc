@@ -23,12 +23,6 @@ set_clock_uncertainty -hold  0.050 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Lane phase LSB
-# Every phase the lanes produce is even, so each lane ties out_phase[0] low
-# and its timing view has no arc for it. The constant keeps the registers
-# that take it at the top from standing unclocked.
-set_case_analysis 0 [get_pins {u_lane*/out_phase[0]}]
-
 # ---------------------------------------------------------------------------
 # Board
 # ---------------------------------------------------------------------------

@@ -6,6 +6,7 @@
     "rtl/lib/ddr_output.sv",
     "rtl/lib/delay_chain.sv",
     "rtl/lib/lockup_latch.sv",
+    "rtl/lib/pad_driver.sv",
     "rtl/lib/pad_input.sv",
     "rtl/lib/pad_iovdd.sv",
     "rtl/lib/pad_iovss.sv",

@@ -468,10 +468,16 @@ Both DDR interfaces need a planned offset between clock and data. Each
 ``adc_data`` input passes a delay chain of about the capture tree's
 insertion plus 1.6 ns, so the opposite edge samples inside the window from
 4.5 ns after one edge to 1.0 ns after the next. The link data and frame
-outputs pass delay chains that place each bit 1.6 to 4.9 ns after the
-forwarded edge at every corner, inside the 1.0 to 6.0 ns window that the
-output budget leaves. The capture and launch registers stay within 0.4 ns
-of their domain's mean clock arrival.
+outputs pass seven ``sg13g2_dlygate4sd3_1`` stages, and every link pad, the
+forwarded clock's included, is driven by the same ``sg13g2_buf_8``, so that
+only the chain sets the offset. A stage takes about 0.57 ns at the slow
+corner and 0.24 ns at the fast one. The chain must place each bit inside
+the 1.0 to 6.0 ns window after the forwarded edge that the output budget
+leaves. Under the 5% derate of the constraints no stage count meets both
+ends (section 8.9): seven stages keep hold at the fast corner (+0.040 ns,
+ECO estimate on the R2 layout) and miss setup at the slow one (-0.715 ns).
+The capture and launch registers stay within
+0.4 ns of their domain's mean clock arrival.
 
 10. Scan
 ========

@@ -119,11 +119,15 @@ module link_framer #(
   logic [8:0] pin_high;
   logic [8:0] pin_low;
   logic [8:0] pin_ddr;
+  wire  [8:0] pin_delayed;
   wire  [8:0] pin_out;
+  wire        clock_ddr;
 
   assign pin_high = {out_valid, out_data[15:8]};
   assign pin_low  = {out_gate0, out_data[7:0]};
 
+  // Every link pad is driven by the same buffer, so the data and clock pads
+  // see the same input slew and only the delay chain sets the offset.
   for (genvar i = 0; i < 9; i++) begin : g_pin
     ddr_output u_ddr (
       .clk       (clk),
@@ -134,6 +138,11 @@ module link_framer #(
 
     delay_chain #(.STAGES(DELAY_STAGES)) u_delay (
       .a (pin_ddr[i]),
+      .x (pin_delayed[i])
+    );
+
+    pad_driver u_driver (
+      .a (pin_delayed[i]),
       .x (pin_out[i])
     );
   end
@@ -141,13 +150,18 @@ module link_framer #(
   assign link_data  = pin_out[7:0];
   assign link_frame = pin_out[8];
 
-  // The forwarded clock goes through the same cell as the data, holding 1
-  // in the high half and 0 in the low half.
+  // The forwarded clock goes through the same cells as the data, less the
+  // delay chain, holding 1 in the high half and 0 in the low half.
   ddr_output u_clock_ddr (
     .clk       (clk),
     .data_high (1'b1),
     .data_low  (1'b0),
-    .q         (link_clk)
+    .q         (clock_ddr)
+  );
+
+  pad_driver u_clock_driver (
+    .a (clock_ddr),
+    .x (link_clk)
   );
 
 endmodule
