@@ -51,40 +51,13 @@ set_output_delay -clock adc_clk -min 0.0 [get_ports pulse_trig]
 # ---------------------------------------------------------------------------
 # The receiver captures each half on the opposite edge of link_clk. The
 # delay chains place the data behind the forwarded edge, which the hold
-# check against the launching edge verifies.
+# check against the launching edge verifies. Each pin is launched by a
+# register on the select tree that the forwarded clock shares.
 set link_pins [get_ports {link_data[*] link_frame}]
 set_output_delay -clock link_clk -max  4.0                        $link_pins
 set_output_delay -clock link_clk -min -1.0                        $link_pins
 set_output_delay -clock link_clk -max  4.0 -clock_fall -add_delay $link_pins
 set_output_delay -clock link_clk -min -1.0 -clock_fall -add_delay $link_pins
-
-# DDR output muxes
-# A half register reaches its pin only once the mux select shows it, so the
-# select edge carries the pin timing and the register paths to the pins are
-# cut.
-set ddr_muxes [get_cells {u_link_framer.g_pin*.u_ddr.u_mux}]
-set ddr_halves [get_pins -of_objects $ddr_muxes -filter {name == A0 || name == A1}]
-set_false_path -through $ddr_halves -to $link_pins
-
-# Each half must settle 0.2 ns (about one mux delay) before the select edge
-# that shows it, and hold until 0.2 ns after the edge that hides it, or the
-# pin glitches.
-foreach mux $ddr_muxes {
-  set select [get_pins -of_objects $mux -filter {name == S}]
-  set high   [get_pins -of_objects $mux -filter {name == A1}]
-  set low    [get_pins -of_objects $mux -filter {name == A0}]
-  set_data_check -rise_from $select -to $high -setup 0.2
-  set_data_check -fall_from $select -to $high -hold  0.2
-  set_data_check -fall_from $select -to $low  -setup 0.2
-  set_data_check -rise_from $select -to $low  -hold  0.2
-}
-
-# Data checks are zero-cycle, so these move the setup check to the next
-# select edge that shows the half and the hold check to the edge that hides
-# it in the same cycle. The half registers drive nothing but their mux.
-set ddr_registers [get_cells {u_link_framer.g_pin*.u_ddr.high_half* u_link_framer.g_pin*.u_ddr.low_half*}]
-set_multicycle_path -setup  1 -from $ddr_registers
-set_multicycle_path -hold  -1 -from $ddr_registers
 
 # ---------------------------------------------------------------------------
 # SPI target on spi_clk

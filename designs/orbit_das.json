@@ -3,8 +3,10 @@
   "files": [
     "rtl/lib/clock_buffer.sv",
     "rtl/lib/clock_mux.sv",
+    "rtl/lib/ddr_clock.sv",
     "rtl/lib/ddr_output.sv",
     "rtl/lib/delay_chain.sv",
+    "rtl/lib/edge_delay.sv",
     "rtl/lib/lockup_latch.sv",
     "rtl/lib/pad_driver.sv",
     "rtl/lib/pad_input.sv",

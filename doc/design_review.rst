@@ -98,8 +98,8 @@ covers it. Bench runs are named as in the testbench description (lane bench
      - Data and forwarded clock leave on the same edge through equal pads;
        hold slack is about -1.6 ns slow and -1.3 ns fast on all nine pins
      - high
-     - Delay chains place data 1.6 to 4.9 ns after the forwarded edge at
-       every corner
+     - Register-launched DDR cells, delay chains and edge trims place data
+       1.0 to 6.0 ns after the forwarded edge at every corner
      - Func-mode output timing at slow, typical and fast in sign-off
        (open: run R1 misses setup by 0.85 ns and hold by 0.85 ns)
    * - 9

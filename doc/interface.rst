@@ -120,7 +120,7 @@ window (specification, section 4.1) are processed.
 
 The link sends one 16-bit word per ``link_clk`` cycle. ``link_clk`` is the
 forwarded clock. Each half cycle carries one byte on ``link_data`` and one
-bit on ``link_frame``. Data is placed 1.6 to 4.9 ns after the ``link_clk``
+bit on ``link_frame``. Data changes 1.0 to 6.0 ns after the ``link_clk``
 edge that opens its half, and a receiver captures it on the opposite edge.
 
 ==========================  ===================  ==================================

@@ -467,17 +467,27 @@ branches.
 Both DDR interfaces need a planned offset between clock and data. Each
 ``adc_data`` input passes a delay chain of about the capture tree's
 insertion plus 1.6 ns, so the opposite edge samples inside the window from
-4.5 ns after one edge to 1.0 ns after the next. The link data and frame
-outputs pass seven ``sg13g2_dlygate4sd3_1`` stages, and every link pad, the
-forwarded clock's included, is driven by the same ``sg13g2_buf_8``, so that
-only the chain sets the offset. A stage takes about 0.57 ns at the slow
-corner and 0.24 ns at the fast one. The chain must place each bit inside
-the 1.0 to 6.0 ns window after the forwarded edge that the output budget
-leaves. Under the 5% derate of the constraints no stage count meets both
-ends (section 8.9): seven stages keep hold at the fast corner (+0.040 ns,
-ECO estimate on the R2 layout) and miss setup at the slow one (-0.715 ns).
-The capture and launch registers stay within
-0.4 ns of their domain's mean clock arrival.
+4.5 ns after one edge to 1.0 ns after the next. Each link pin is
+the exclusive OR of two registers, one loaded at the rising and one at the
+falling edge of the select clock, so that the pin shows the high half after
+the rising edge and the low half after the falling one. Both halves of a
+word are taken at the falling edge before. The pin then passes seven
+``sg13g2_dlygate4sd3_1`` stages and an ``sg13g2_buf_8`` into its pad. The
+forwarded clock leaves through a mux on the same select net and the same
+buffer. The select net is the link clock behind a trim of two NAND4 and
+NOR4 pairs, which delays the rising edge about 0.74 ns more than the
+falling one at the slow corner and so makes up for the ``adc_clk`` input
+pad, which passes a falling edge about 0.7 ns later than a rising one. One
+NOR4 and NAND4 pair delays the forwarded clock's falling edge, because the
+output pads raise their pin more slowly than they lower it. Since the pins
+are launched by registers, the timer credits the clock path shared by data
+and forwarded clock, which a clock-selected mux would not earn. The chain
+must place each bit inside the 1.0 to 6.0 ns window after the forwarded
+edge that the output budget leaves. An ECO estimate on the layout of run R2
+gives setup slacks of +0.604 ns slow, +2.256 ns typical and +3.152 ns fast,
+and hold slacks of +2.064, +0.886 and +0.142 ns (section 8.9).
+The capture registers and the link registers other than the DDR cells'
+stay within 0.4 ns of their domain's mean clock arrival.
 
 10. Scan
 ========

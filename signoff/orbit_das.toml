@@ -65,6 +65,12 @@ load_ff = 8000
 name   = ["u_pad_pulse_trig.u_io/pad", "u_pad_link_clk.u_io/pad", "u_pad_link_data*.u_io/pad", "u_pad_link_frame.u_io/pad", "u_pad_spi_miso.u_io/pad", "u_pad_scan_out*.u_io/pad"]
 reason = "sg13g2_IOPadOut16mA drives the board, whose 8 pF lies inside its delay tables though above its Liberty max_capacitance"
 
+# The link pins are launched by registers on the select net, whose rising
+# edge the trim holds back by about 1.3 ns at the slow corner.
+[[timing.offset]]
+name   = ["u_link_framer.g_pin*.u_ddr.*"]
+reason = "the link pins' launch registers run behind the select trim, apart from the link tree's mean, so that each pin's data lands inside the receiver's window at every corner"
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

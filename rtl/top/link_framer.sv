@@ -121,16 +121,34 @@ module link_framer #(
   logic [8:0] pin_ddr;
   wire  [8:0] pin_delayed;
   wire  [8:0] pin_out;
+  wire        select_delayed;
+  wire        select;
   wire        clock_ddr;
+  wire        clock_delayed;
 
   assign pin_high = {out_valid, out_data[15:8]};
   assign pin_low  = {out_gate0, out_data[7:0]};
+
+  // Select trim
+  // The adc_clk input pad passes a falling edge about 0.7 ns later than a
+  // rising one at the slow corner. The rising select edge is held back by
+  // about as much, so the two halves keep equal setup margin.
+  edge_delay #(.RISING(1'b1), .PAIRS(2)) u_select_delay (
+    .a (clk),
+    .x (select_delayed)
+  );
+
+  clock_buffer u_select_buffer (
+    .clock_in  (select_delayed),
+    .clock_out (select)
+  );
 
   // Every link pad is driven by the same buffer, so the data and clock pads
   // see the same input slew and only the delay chain sets the offset.
   for (genvar i = 0; i < 9; i++) begin : g_pin
     ddr_output u_ddr (
-      .clk       (clk),
+      .clk       (select),
+      .rst_n     (rst_n),
       .data_high (pin_high[i]),
       .data_low  (pin_low[i]),
       .q         (pin_ddr[i])
@@ -150,17 +168,21 @@ module link_framer #(
   assign link_data  = pin_out[7:0];
   assign link_frame = pin_out[8];
 
-  // The forwarded clock goes through the same cells as the data, less the
-  // delay chain, holding 1 in the high half and 0 in the low half.
-  ddr_output u_clock_ddr (
-    .clk       (clk),
-    .data_high (1'b1),
-    .data_low  (1'b0),
-    .q         (clock_ddr)
+  // Forwarded clock
+  // The output pad raises link_clk more slowly than it lowers it, so the
+  // falling edge is held back to give both halves the same hold margin.
+  ddr_clock u_clock_ddr (
+    .clk (select),
+    .q   (clock_ddr)
+  );
+
+  edge_delay #(.RISING(1'b0), .PAIRS(1)) u_clock_delay (
+    .a (clock_ddr),
+    .x (clock_delayed)
   );
 
   pad_driver u_clock_driver (
-    .a (clock_ddr),
+    .a (clock_delayed),
     .x (link_clk)
   );
 
