@@ -286,39 +286,105 @@ after it.
   at the slow corner. Each inverter copy and lockup latch more than 0.15 ns
   behind its tree's mean is moved up its branch, below the root and within
   200 um for a latch and 1,000 um for an inverter, to the net that arrives
-  early by that excess (35 moved).
+  early by that excess (30 moved).
+- The eight chain heads in the south band lie too far below the core root
+  for such a move. Their inverters are taken off the tree and replaced by
+  two ``sg13g2_inv_4``, one for every four heads, fed from the core trunk
+  buffer nearest to them (at x 1,325 um) through delay cells. The cells
+  are added largest first (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1``,
+  then ``sg13g2_buf_2``) until the heads reach the core register mean at
+  the slow corner.
 - The buffer macros' clock pins are taken off before the tree and hung on
   the tree buffer that lands them 0.30 ns ahead of the register mean at the
   slow corner, as hold margin for the macros' 0.7 to 1.0 ns input hold.
 - The ten DDR mux selects are taken off the link branch and hung on two
   ``sg13g2_buf_8`` fed from the link root, so that the selects switch ahead
   of the half registers at the leaves.
-- Timing repair leaves every clock net, the DDR muxes and the delay chains
-  as built. Repair after the tree had put an ``sg13g2_buf_1`` between the
-  adc mux and the branch buffers, 0.5 ns of clock delay.
+- Timing repair leaves every clock net, the cells added above and below,
+  the DDR muxes and the delay chains as built. Repair after the tree had
+  put an ``sg13g2_buf_1`` between the adc mux and the branch buffers,
+  0.5 ns of clock delay.
 
-The table below gives insertion from the pad and skew over all sinks of
-each tree, with the lanes' own insertion added and the macro pins counted,
-on extracted parasitics (run R2).
+The tree's buffers are legalized before the heads and the shift-mode
+branches are measured, since unlegalized they read the core mean 0.37 ns
+late. From then to the end of the stage clock wires are estimated on
+Metal4 and Metal5. On the trees of run R2 the platform's clock wire put the
+core register mean 0.71 ns above extraction at the slow corner, and these
+layers 0.14 ns. They gave the chain heads' offset from that mean within
+0.04 ns of extraction at every corner.
 
-========  ======  ===========  ===========  ===========  ===========
-Tree      Corner  Min (ns)     Mean (ns)    Max (ns)     Skew (ns)
-========  ======  ===========  ===========  ===========  ===========
-core      slow    3.326        3.658        4.644        1.318
-core      fast    1.469        1.590        2.022        0.553
-capture   slow    1.803        2.276        2.771        0.968
-capture   fast    0.752        0.938        1.157        0.405
-link      slow    2.378        2.766        3.479        1.101
-link      fast    1.041        1.199        1.500        0.459
-spi       slow    1.356        1.400        2.069        0.713
-========  ======  ===========  ===========  ===========  ===========
+In the shift mode each root mux passes ``scan_clk``. The core tree gets it
+through the core mux beside the southeast pad and the whole core trunk,
+and in run R2 it arrived up to 2.7 ns after the spi tree. Each mux now
+takes ``scan_clk`` from the pad through a branch of its own, and delay
+cells in front of the spi and adc muxes' scan inputs bring those trees'
+shift-mode register mean onto the core tree's at the slow corner. The capture and link trees share the adc mux, so the average of
+their two means is matched. The functional clocks never pass these cells.
+The following table gives the branches, which are chains of
+``sg13g2_buf_16`` 400 um apart, as built in trial C3 on the R2 placement.
 
-Every insertion meets its limit. The skew limits are met at the fast
-corner and missed at the slow one. The core figure spans the buffer
-macros' pins, placed 0.3 ns early, and the chain heads in the south band,
-which trail the core mean by 0.99 ns and miss sign-off's port-skew limit.
-The link figure spans the DDR half registers, which must trail their
-selects. Scan hold in the shift mode is not repaired by the flow.
+======  =======  ==========================================  ==========================
+Branch  Buffers  Path (um)                                   Delay cells
+======  =======  ==========================================  ==========================
+core    5        (847, 440) east to the core mux             none
+adc     5        (847, 440) west to (400, 440), north to     ``sd3``, ``sd2``, two
+                 the adc mux                                 ``sg13g2_buf_2``
+spi     8        (847, 440) west to (400, 440), north and    four ``sd3``, two
+                 east to the spi mux                         ``sg13g2_buf_2``
+======  =======  ==========================================  ==========================
+
+Hold is repaired in both modes. The functional constraints cut the paths
+between the trees, so a second pass times them with ``scan_mode`` held
+high and ``scan_clk`` defined as a 40 ns clock kept apart from the
+functional clocks. The pass runs in the clock stage on the estimate above
+and again on the global-route estimate. During every hold pass the buffer
+macros' clock pins carry a hold uncertainty of 0.25 ns in place of the
+constraints' 0.05 ns. In run R2 their inputs lost up to 0.22 ns of hold
+slack between the global-route estimate and extraction, because the
+estimate gave their data nets twice the extracted load, and the slower data
+edge lowered the macros' hold requirement by up to 0.09 ns. Two inputs of
+``u_buf_lo`` then missed by up to 0.015 ns at the fast corner.
+
+The following table gives the sinks' arrival from the pad in trial C3, with
+registers and latches counted and the lanes and macros left out. The
+figures are placement estimates on Metal4 and Metal5 after timing repair.
+
+=======  ======  ======  ========  =========  ========  ===========
+Tree     Mode    Corner  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
+=======  ======  ======  ========  =========  ========  ===========
+core     func    slow    3.740     3.799      4.140     0.400
+core     func    fast    1.627     1.675      1.877     0.251
+capture  func    slow    1.982     2.521      3.044     1.062
+capture  func    fast    0.868     1.089      1.340     0.472
+link     func    slow    2.897     2.985      3.671     0.774
+link     func    fast    1.267     1.297      1.605     0.338
+spi      func    slow    1.981     2.024      2.687     0.706
+spi      func    fast    1.103     1.122      1.405     0.301
+core     shift   slow    4.448     4.507      4.848     0.400
+core     shift   fast    1.981     2.011      2.213     0.231
+capture  shift   slow    3.877     4.302      4.939     1.062
+capture  shift   fast    1.706     1.888      2.178     0.472
+link     shift   slow    4.676     4.773      5.566     0.890
+link     shift   fast    2.065     2.098      2.443     0.378
+spi      shift   slow    4.501     4.556      5.403     0.902
+spi      shift   fast    1.977     1.999      2.328     0.351
+=======  ======  ======  ========  =========  ========  ===========
+
+Below the roots the functional trees are those of run R2, except that the
+chain heads no longer set the core maximum. The capture and link spreads
+still exceed the 0.5 ns skew limit at the slow corner, through the
+falling-edge registers and the DDR half registers. In the shift mode every
+tree's mean lies within 0.27 ns of the core mean at every corner, and the
+hold slack between trees is at least +0.10 ns on this estimate. The
+following table gives the chain heads' arrival less the core register mean.
+
+=======  =================  =================  =================
+Corner   Run R2, extracted  Trial C3, func     Trial C3, shift
+=======  =================  =================  =================
+slow     +0.60 to +0.99     +0.06              +0.10
+typical  +0.41 to +0.66     0.00               +0.03
+fast     +0.26 to +0.44     -0.05              -0.03
+=======  =================  =================  =================
 
 8.9 Routing and finishing
 -------------------------
@@ -357,9 +423,30 @@ Link outputs, hold                +0.009 ns fast
 ================================  ================================
 
 The link outputs are timed with one corner in a session, since a generated
-clock's latency mixes the corners of a session. With seven delay stages the
-data lands up to 0.85 ns late at the slow corner and 0.01 ns inside the
-window at the fast one. A stage adds about 0.57 ns at the slow corner and
-0.24 ns at the fast one, so no stage count meets both ends. The output pads
-into 8 pF rise about 1 ns slower than they fall, which takes that much of
-the 5 ns window.
+clock's latency mixes the corners of a session. In run R2 each pin came
+from a mux whose select was the link clock, so the clock was the data. The
+path from the ``adc_clk`` port to the selects, which the forwarded clock
+shares, was then derated late on one side and early on the other with no
+reconvergence credit, and the last of seven delay stages drove its pad at
+0.55 ns of slew. Every link pad is now driven by an ``sg13g2_buf_8``, each
+pin is launched by a register pair and an XOR on the select net, and the
+select and forwarded clock pass the edge trims of specification section 9.
+The following table compares the worst link slack of run R2 with ECO
+estimates on the R2 layout from the same one-corner analysis: the drivers
+alone with six or seven stages, and the present arrangement.
+
+========  ===============  ===============  ===============  ===============
+Corner    R2               Drivers, 6       Drivers, 7       Present
+========  ===============  ===============  ===============  ===============
+slow      -0.903 / +2.026  -0.091 / +1.510  -0.715 / n/a     +0.604 / +2.064
+typical   +1.441 / +0.698  +1.959 / +0.397  n/a              +2.256 / +0.886
+fast      +2.746 / +0.014  +3.089 / -0.200  n/a / +0.040     +3.152 / +0.142
+========  ===============  ===============  ===============  ===============
+
+Each entry gives setup and hold slack in ns. The ECO inserts the cells
+beside the old ones, keeps the routed parasitics of the other nets and gives
+the new nets a lumped wire load of 0.5 to 5 fF, over which the present
+arrangement stays above +0.36 ns setup and +0.12 ns hold. The credit for
+the shared path is 0.42 ns of slow setup and 0.18 ns of fast hold. The
+clock tree that the flow builds below the select buffer takes back part of
+it, so these figures are estimates until a routed run confirms them.

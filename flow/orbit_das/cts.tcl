@@ -1,5 +1,5 @@
 # ===========================================================================
-# cts.tcl   Clock trunks, trees, DDR selects and timing repair
+# cts.tcl   Clock trunks, trees, DDR selects, scan branches, repair
 # ===========================================================================
 
 source [file dirname [info script]]/stage.tcl
@@ -92,20 +92,21 @@ proc build_trunk {net path prefix} {
   return $net
 }
 
-# The DDR mux selects come off the link branch here and go next to its root
-# once the tree is built, so that the half registers sit at the leaves and
-# switch after the selects.
+# The select trim hangs on the link tree like a register, and the select
+# net behind it gets a tree of its own, which clocks the DDR cells'
+# registers and the forwarded clock's mux.
 set link_net [output_net $link_root_cell]
-set ddr_selects {}
+set trim_inputs {}
 foreach pin [$link_net getITerms] {
-  if {[regexp $ddr_select_pattern [[$pin getInst] getName]] && [[$pin getMTerm] getName] eq "S"} {
-    lappend ddr_selects $pin
-    $pin disconnect
+  if {[$pin isInputSignal] && [string match $select_trim_pattern [[$pin getInst] getName]]} {
+    lappend trim_inputs $pin
   }
 }
-if {[llength $ddr_selects] != 10} {
-  utl::error FLW 51 "[llength $ddr_selects] DDR mux selects on [$link_net getName], 10 planned"
+if {[llength $trim_inputs] != 1} {
+  utl::error FLW 51 "[llength $trim_inputs] select trim inputs on [$link_net getName], 1 planned"
 }
+set select_net [output_net $ddr_select_root]
+$select_net setSigType CLOCK
 
 set core_root [build_trunk [output_net $core_root_cell] $core_trunk core_trunk]
 set link_root [build_trunk $link_net $link_trunk link_trunk]
@@ -118,7 +119,7 @@ set link_root [build_trunk $link_net $link_trunk link_trunk]
 # among them, so that the tree builder balances the copies' inputs with the
 # other registers. Left whole, an inverter drove 24 flops and arrived
 # 1.2 ns late.
-set tree_nets [list $core_root [output_net $capture_root_cell] $link_root [output_net $spi_root_cell]]
+set tree_nets [list $core_root [output_net $capture_root_cell] $link_root [output_net $spi_root_cell] $select_net]
 set inverter_master [[ord::get_db] findMaster $clock_inverter_cell]
 set copies 0
 foreach root $tree_nets {
@@ -192,9 +193,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree builder moves the select trim's input onto a leaf, so the held
+# cells are freed for it and held again below.
+foreach inst [$block getInsts] {
+  if {[regexp $fixed_cell_pattern [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 set start [clock seconds]
 clock_tree_synthesis \
-  -clk_nets [lmap net $tree_nets {$net getName}] \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf $tree_root_cell \
   -buf_list $tree_cells \
   -sink_clustering_enable \
@@ -204,26 +213,6 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 set minutes(tree) [expr {([clock seconds] - $start) / 60.0}]
-
-# Two buffers beside the DDR cells take the selects, which keeps the root
-# within the fanout limit of eight.
-set buffer_master [[ord::get_db] findMaster $ddr_select_cell]
-set ddr_selects [lsort -integer -index 1 [lmap pin $ddr_selects {list $pin [lindex [$pin getAvgXY] 1]}]]
-set half [expr {([llength $ddr_selects] + 1) / 2}]
-foreach k {0 1} {
-  set group [lrange $ddr_selects [expr {$k * $half}] [expr {($k + 1) * $half - 1}]]
-  set buffer [odb::dbInst_create $block $buffer_master ddr_select_buffer_$k]
-  set net [odb::dbNet_create $block ddr_select_$k]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $link_root
-  [$buffer findITerm X] connect $net
-  lassign [[lindex $group 0 0] getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach entry $group {
-    [lindex $entry 0] connect $net
-  }
-}
 
 # ---------------------------------------------------------------------------
 # SRAM clocks
@@ -321,8 +310,9 @@ foreach {pin tree} $sram_clocks {
 # inverter_lead_floor behind the tree's mean is moved up its branch to the
 # net that arrives early by that excess, but never above the tree's root.
 # All arrivals are read before any move. Lifting every late register in the
-# same way made the skew worse. The DDR halves stay at the leaves, behind
-# their mux selects.
+# same way made the skew worse. The DDR cells' registers hang on the select
+# tree behind the trim and are left alone, and the chain heads are hung
+# apart below.
 set lifts {}
 set added [dict create]
 foreach root_cell [list $core_root_cell $capture_root_cell $link_root_cell] {
@@ -346,7 +336,8 @@ foreach root_cell [list $core_root_cell $capture_root_cell $link_root_cell] {
         continue
       }
       set excess [expr {[sink_arrival [sta_pin $probe] slow] - $target}]
-      if {$excess < $inverter_lead_floor || [regexp $ddr_half_pattern [[$probe getInst] getName]]} {
+      set name [[$probe getInst] getName]
+      if {$excess < $inverter_lead_floor || [regexp $ddr_half_pattern $name] || [regexp $chain_head_pattern $name]} {
         continue
       }
       set wanted [expr {[sink_arrival [sta_pin [$buffer findITerm X]] slow] - $excess}]
@@ -389,6 +380,199 @@ foreach {load net} $lifts {
 }
 estimate_parasitics -placement
 utl::report "falling-edge sinks lifted: [expr {[llength $lifts] / 2}]"
+
+# The tree's buffers are legalized before the steps below measure them.
+# Unlegalized, the core mean read 0.37 ns later.
+detailed_placement -max_displacement $max_displacement
+global_connect
+
+# Clock wires are estimated on clock_estimate_layers from here to the repair.
+# The platform's clock wire is almost four times as resistive as the upper
+# layers that the trunks and branches route on, and put the core mean 0.7 ns
+# later than extraction did, most of it on the trunks. The steps below
+# balance against the core trunk, so they need the closer figure.
+set_wire_rc -clock -layers $clock_estimate_layers
+estimate_parasitics -placement
+
+# Puts delay cells between a net and some of its loads, largest first, for
+# as long as the measured arrival stays short of the target. Only the
+# smallest cell may pass it, and only to land nearer. Returns the cells
+# added and the arrival reached.
+proc delay_loads {loads net prefix location target measure} {
+  set arrival [uplevel #0 $measure]
+  set added 0
+  set smallest [lindex $::delay_cells end]
+  foreach name $::delay_cells {
+    set master [[ord::get_db] findMaster $name]
+    while {1} {
+      set cell [odb::dbInst_create $::block $master ${prefix}_$added]
+      set output [odb::dbNet_create $::block ${prefix}_net_$added]
+      $output setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $output
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      $cell setLocation [to_dbu [lindex $location 0]] [to_dbu [lindex $location 1]]
+      $cell setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set trial [uplevel #0 $measure]
+      if {$trial > $target && ($name ne $smallest || $trial - $target >= $target - $arrival)} {
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $trial
+      set net $output
+      incr added
+    }
+  }
+  return [list $added $arrival]
+}
+
+# ---------------------------------------------------------------------------
+# Chain heads
+# ---------------------------------------------------------------------------
+# The falling-edge chain heads lie in the south band, beside the scan_in
+# pads and far below the core root. Lifted up their branches they still
+# trailed the core mean by up to 1 ns. Their inverters come off the tree
+# and are merged into one for each chain_head_group heads, fed from the
+# nearest core trunk buffer in the band through delay cells that land the
+# heads on the core mean at the slow corner.
+set heads {}
+foreach inst [$block getInsts] {
+  if {[regexp $chain_head_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend heads [list [$inst findITerm CLK] {*}[lrange [[$inst findITerm CLK] getAvgXY] 1 2]]
+  }
+}
+if {[llength $heads] != $scan_chains} {
+  utl::error FLW 53 "[llength $heads] chain heads found, $scan_chains planned"
+}
+set head_target [register_mean $core_root_cell slow]
+
+set old_inverters {}
+foreach entry $heads {
+  set pin [lindex $entry 0]
+  set driver [lindex [lmap term [[$pin getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  lappend old_inverters [$driver getInst]
+  $pin disconnect
+}
+foreach inverter [lsort -unique $old_inverters] {
+  set output [[$inverter findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $output
+  }
+}
+
+set head_x [expr {[tcl::mathop::+ {*}[lmap entry $heads {lindex $entry 1}]] / [llength $heads]}]
+set head_y [expr {[tcl::mathop::+ {*}[lmap entry $heads {lindex $entry 2}]] / [llength $heads]}]
+set feed_buffer ""
+foreach inst [$block getInsts] {
+  if {[string match core_trunk_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+    if {$feed_buffer eq "" || $distance < $feed_distance} {
+      set feed_buffer $inst
+      set feed_distance $distance
+    }
+  }
+}
+set feed_net [[$feed_buffer findITerm X] getNet]
+
+set inverter_pins {}
+set group_index 0
+set heads [lsort -integer -index 1 $heads]
+for {set first 0} {$first < [llength $heads]} {incr first $chain_head_group} {
+  set group [lrange $heads $first [expr {$first + $chain_head_group - 1}]]
+  set inverter [odb::dbInst_create $block $inverter_master chain_head_inverter_$group_index]
+  set net [odb::dbNet_create $block chain_head_clock_$group_index]
+  $net setSigType CLOCK
+  [$inverter findITerm Y] connect $net
+  [$inverter findITerm A] connect $feed_net
+  foreach entry $group {
+    [lindex $entry 0] connect $net
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  lappend inverter_pins [$inverter findITerm A]
+  incr group_index
+}
+
+proc head_arrival {} {
+  set times [lmap entry $::heads {sink_arrival [sta_pin [lindex $entry 0]] slow}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+estimate_parasitics -placement
+lassign [delay_loads $inverter_pins $feed_net chain_head_delay \
+  [list [ord::dbu_to_microns $head_x] [ord::dbu_to_microns [lindex [$feed_buffer getLocation] 1]]] \
+  $head_target head_arrival] cells arrival
+utl::report [format "chain heads on %s through %d delay cells, %.3f ns against the core mean %.3f ns" \
+  [$feed_buffer getName] $cells $arrival $head_target]
+
+# ---------------------------------------------------------------------------
+# Scan clock branches
+# ---------------------------------------------------------------------------
+# In shift mode every root mux passes scan_clk. The core tree then gets it
+# through the core mux beside the southeast pad and the whole core trunk,
+# and arrives about 2.7 ns after the spi tree and 1 to 1.5 ns after the adc
+# trees, which fails hold between them. Each mux gets its own buffered
+# branch from the scan_clk pad, and delay cells in front of the spi and adc
+# muxes' scan inputs bring those trees' mean onto the core mean at the slow
+# corner. Functional mode never passes them. The capture and link trees
+# share the adc mux, so their average is matched, and hold repair takes
+# the rest.
+
+set pad_net [[[$block findInst $core_root_cell] findITerm $scan_clock_pin] getNet]
+set pad_pin [lindex [lmap term [$pad_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+set pad_x [ord::dbu_to_microns [lindex [$pad_pin getAvgXY] 1]]
+set branch_ends [dict create]
+foreach {tree mux_cell} [list core $core_root_cell adc [lindex $adc_split_cells 0] spi $spi_root_cell] {
+  set mux_pin [[$block findInst $mux_cell] findITerm $scan_clock_pin]
+  lassign [$mux_pin getAvgXY] found mux_x mux_y
+  set mux_x [ord::dbu_to_microns $mux_x]
+  set mux_y [ord::dbu_to_microns $mux_y]
+  if {$tree eq "core"} {
+    set path [list $pad_x $scan_branch_y $mux_x $scan_branch_y]
+  } else {
+    set path [list $pad_x $scan_branch_y $scan_branch_column $scan_branch_y \
+                   $scan_branch_column $mux_y $mux_x $mux_y]
+  }
+  set start [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_cell -load_pins [sta_pin $mux_pin] \
+    -location [list $pad_x $scan_branch_y] -buffer_name scan_branch_$tree -net_name scan_branch_net_$tree]]
+  [[$start findITerm X] getNet] setSigType CLOCK
+  build_trunk [[$start findITerm X] getNet] $path scan_trunk_$tree
+  dict set branch_ends $tree [list $mux_pin $mux_x $mux_y]
+}
+
+proc tree_mean {trees} {
+  set means [lmap tree $trees {register_mean [dict get $::tree_roots $tree] slow}]
+  return [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+}
+set tree_roots [dict create core $core_root_cell capture $capture_root_cell link $link_root_cell spi $spi_root_cell]
+with_shift_clock {
+  estimate_parasitics -placement
+  set shift_target [tree_mean core]
+  foreach {branch trees} {spi spi adc {capture link}} {
+    lassign [dict get $branch_ends $branch] mux_pin mux_x mux_y
+    set before [tree_mean $trees]
+    lassign [delay_loads [list $mux_pin] [$mux_pin getNet] scan_delay_$branch [list $mux_x $mux_y] \
+      $shift_target [list tree_mean $trees]] cells arrival
+    utl::report [format "shift mode, %s: %d delay cells take the mean from %.3f to %.3f ns against the core mean %.3f ns" \
+      $branch $cells $before $arrival $shift_target]
+  }
+}
+
+source $::platform/setRC.tcl
+estimate_parasitics -placement
 
 detailed_placement -max_displacement $max_displacement
 global_connect
@@ -434,16 +618,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach inst [$block getInsts] {
+  if {[regexp {^(chain_head|scan_branch|scan_trunk|scan_delay)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [$pin getSigType] eq "SIGNAL"} {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 estimate_parasitics -placement
 report_stage 5_cts_before_repair
 
+# Hold is repaired in both modes. The shift pass times the paths between
+# trees, which the functional constraints cut, on the estimate that the
+# balance above used. The buffer macros' clock pins carry a larger hold
+# uncertainty meanwhile, because their inputs lost up to 0.22 ns of hold
+# slack between the global-route estimate and extraction.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] \
+  -filter {name == A_CLK || name == B_CLK}]
 set start [clock seconds]
 with_scan_free {
   unset_case_analysis [get_ports $scan_mode_port]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports $scan_mode_port]
   repair_timing -setup -verbose
+  set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+
+  set_wire_rc -clock -layers $clock_estimate_layers
+  estimate_parasitics -placement
+  with_shift_clock {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+    report_worst_slack -min -digits 3
+  }
+  source $::platform/setRC.tcl
+  estimate_parasitics -placement
+  unset_clock_uncertainty -hold $sram_clock_pins
 }
 set minutes(repair) [expr {([clock seconds] - $start) / 60.0}]
 

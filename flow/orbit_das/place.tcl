@@ -28,6 +28,26 @@ if {$sdc_warnings > 0} {
   lappend failures "$sdc_warnings warnings while reading $::env(TOP_SDC)"
 }
 
+# The DDR cells, delay chains, trims and pad drivers set the link window.
+# Timing-driven placement removes buffers on data paths, and took every
+# link delay chain out once the pins were launched by registers, so they are
+# held from here on with the nets they drive. The select net is left free
+# for its tree, and the clock nets that feed the trims stay free for the
+# scan stitching.
+foreach inst [$block getInsts] {
+  if {[regexp $fixed_cell_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+    if {[$inst getName] eq $ddr_select_root} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------

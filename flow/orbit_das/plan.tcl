@@ -76,10 +76,11 @@ set strip_min         450.0
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
-# Chain heads and tails, every falling-edge register and the DDR output
-# halves stay plain flops. The halves must drive nothing but their mux,
-# because the constraints move every check from them by a cycle.
-set scan_plain_pattern {^u_scan_ends\.|\$_S?DFFE?_N|\.u_ddr\.(low|high)_half}
+# Chain heads and tails, every falling-edge register and the registers of
+# the DDR output cells stay plain flops. A DDR cell's launch registers
+# drive their pin's XOR and nothing else, so that data and forwarded clock
+# see the same load.
+set scan_plain_pattern {^u_scan_ends\.|\$_S?DFFE?_N|\.u_ddr\.}
 set scan_sync_pattern  {\.stage(1|\\?\[0)}
 set scan_chains         8
 set scan_enable_port    scan_en
@@ -161,10 +162,12 @@ set trunk_width          {Metal2:Metal5 *2 TopMetal1 *1}
 set trunk_spacing        *2
 
 # DDR output cells and delay chains
-set ddr_select_pattern   {^u_link_framer\.(g_pin.*u_ddr|u_clock_ddr)\.u_mux$}
-set ddr_half_pattern     {\.u_ddr\.(low|high)_half}
-set ddr_select_cell      sg13g2_buf_8
-set fixed_cell_pattern   {\.u_delay\.|\.u_ddr\.u_mux$|u_clock_ddr\.u_mux$}
+# The select net starts behind the edge trim at u_select_buffer and clocks
+# the DDR cells' registers and the forwarded clock's mux.
+set ddr_select_root      u_link_framer.u_select_buffer.u_buffer
+set select_trim_pattern  u_link_framer.u_select_delay.*
+set ddr_half_pattern     {\.u_ddr\.}
+set fixed_cell_pattern   {\.u_delay\.|\.u_ddr\.u_xor$|u_clock_ddr\.u_mux$|\.u_(clock_)?driver\.u_buffer$|\.u_(select|clock)_delay\.|u_select_buffer\.u_buffer$}
 
 # Falling-edge sinks and buffer macro clocks
 set clock_inverter_cell  sg13g2_inv_4
@@ -176,9 +179,30 @@ set sram_clock_tries     10
 
 # A lifted latch further from its new driver broke the 150 ps clock slew
 # limit at the typical corner. An inverter drives its register afresh and
-# may reach further, as the chain heads in the south band must.
+# may reach further.
 set lift_reach           200.0
 set inverter_lift_reach  1000.0
+
+# Chain heads hang on the core trunk in groups, behind delay cells, which
+# are tried largest first.
+set chain_head_pattern   {^u_scan_ends\.chain_head}
+set chain_head_group     4
+set delay_cells          {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# Once the tree is built, clock wires are estimated on these layers. On the
+# trees of run R2 they came within 0.15 ns of extraction, the platform's
+# clock wire 0.7 ns above it.
+set clock_estimate_layers {Metal4 Metal5}
+
+# Shift clock as the shift-mode constraints define it, and its branches
+# from the pad to the root muxes' scan inputs, along the top of the south
+# band and up the empty west side of the strip
+set scan_clock_port      scan_clk
+set scan_clock_pin       A1
+set scan_clock_period    40.0
+set scan_clock_hold      0.05
+set scan_branch_y        440.0
+set scan_branch_column   400.0
 
 # Tree targets in ns, from the pad
 set core_insertion_limit 5.9
@@ -191,6 +215,10 @@ set adc_skew_limit       0.5
 # ---------------------------------------------------------------------------
 set hold_margin          0.10
 set hold_buffer_share    10
+
+# Hold uncertainty on the buffer macros' clock pins during repair, in place
+# of the constraints' 0.05 ns
+set sram_hold_uncertainty 0.25
 
 # Margins in percent: without them the buffer macros' outputs ended over
 # their 64 fF limit once routed.

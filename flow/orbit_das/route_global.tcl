@@ -101,18 +101,34 @@ report_stage 5_1_grt_before_repair
 # Repair on routed estimates
 # ---------------------------------------------------------------------------
 # The diodes and the routed lengths left a few nets over their slew and
-# capacitance limits, and the buffer macros' inputs lost up to 0.06 ns of
-# hold. repair_timing stops with ODB-0445 on a net that carries a rule, so
-# the trunk nets leave theirs for the repair.
+# capacitance limits. repair_timing stops with ODB-0445 on a net that
+# carries a rule, so the trunk nets leave theirs for the repair.
 foreach net $trunk_rule_nets {
   $net setNonDefaultRule NULL
 }
+
+# Hold is repaired in both modes, the shift pass for the paths between
+# trees. The buffer macros' inputs repaired to the margin here came out up
+# to 0.015 ns short at the fast corner once extracted. Their data nets were
+# estimated at twice their extracted load, and the slower data edge lowered
+# the macro's hold requirement by up to 0.09 ns, so up to 0.22 ns of slack
+# was lost. Their clock pins carry a larger hold uncertainty for the repair.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] \
+  -filter {name == A_CLK || name == B_CLK}]
+hold_fixed_cells 1
 with_scan_free {
   unset_case_analysis [get_ports $scan_mode_port]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports $scan_mode_port]
+  set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+  with_shift_clock {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
+    report_worst_slack -min -digits 3
+  }
+  unset_clock_uncertainty -hold $sram_clock_pins
 }
+hold_fixed_cells 0
 foreach net $trunk_rule_nets {
   $net setNonDefaultRule $trunk_rule
 }

@@ -35,7 +35,7 @@ top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_pdn.odb
 top-place:     $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/reports/place.png
 top-cts:       $(TOP_BUILD)/5_cts.odb
-top-route:     $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/final.png
+top-route:     $(TOP_BUILD)/objects/eco.done $(TOP_BUILD)/reports/final.png
 top-gds:       $(TOP_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
@@ -96,7 +96,13 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE)
 	$(call top_openroad,finish)
 
-$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image.tcl
+# The hold repair rewrites 6_final.odb in place and leaves a mark.
+$(TOP_BUILD)/objects/eco.done: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/eco.tcl $(TOP_STAGE)
+	$(call top_openroad,eco)
+	@mkdir -p $(dir $@)
+	touch $@
+
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/objects/eco.done $(TOP_FLOW)/image.tcl
 	$(call top_openroad,image,-gui,TOP_IMAGE_DB=6_final.odb TOP_IMAGE=final.png,image_final)
 
 # Each corner in a session of its own, since the forwarded clock's latency
@@ -134,7 +140,7 @@ $(TOP_BUILD)/objects/klayout.lyt: $(TOP_KIT)/sg13g2.lyt $(LANE_LEF)
 	    --lef-files $(TOP_LEFS) --reference-dir $(ROOT)/$(TOP_BUILD) --map-files $(TOP_MAP)
 
 # The SRAMs' GDS holds empty bit-cell placeholders that the merge may skip.
-$(TOP_BUILD)/objects/6_merged.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/objects/klayout.lyt $(LANE_GDS)
+$(TOP_BUILD)/objects/6_merged.gds: $(TOP_BUILD)/objects/eco.done $(TOP_BUILD)/objects/klayout.lyt $(LANE_GDS)
 	cd $(TOP_BUILD) && env GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    /usr/bin/time -f "merge: %e s, %M KB peak" -o logs/merge.time \
 	    klayout -zz -rd design_name=orbit_das -rd in_def=6_final.def \

@@ -50,6 +50,40 @@ proc with_scan_free {script} {
   set_case_analysis 0 [get_ports $::scan_enable_port]
 }
 
+# The DDR cells, delay chains, trims and pad drivers, with their nets, are
+# held through every repair, since the link window rests on their delays.
+proc hold_fixed_cells {held} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::fixed_cell_pattern [$inst getName]]} {
+      $inst setDoNotTouch $held
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [$pin getSigType] eq "SIGNAL"} {
+          [$pin getNet] setDoNotTouch $held
+        }
+      }
+    }
+  }
+}
+
+# Shift clocking for hold repair: scan_mode high, scan_clk through every
+# root mux and kept apart from the functional clocks, so that the paths
+# between trees get their buffers and the ADC inputs none.
+proc with_shift_clock {script} {
+  set mode [get_ports $::scan_mode_port]
+  set functional [all_clocks]
+  unset_case_analysis $mode
+  set_case_analysis 1 $mode
+  create_clock -name shift_clock -period $::scan_clock_period [get_ports $::scan_clock_port]
+  set_propagated_clock [get_clocks shift_clock]
+  set_clock_uncertainty -hold $::scan_clock_hold [get_clocks shift_clock]
+  set_clock_groups -name shift_apart -asynchronous -group [get_clocks shift_clock] -group $functional
+  uplevel 1 $script
+  unset_clock_groups -asynchronous -name shift_apart
+  delete_clock [get_clocks shift_clock]
+  unset_case_analysis $mode
+  set_case_analysis 0 $mode
+}
+
 proc check_supplies {} {
   global_connect
   set loose {}
@@ -172,7 +206,8 @@ proc report_trees {name} {
     core    $::core_root_cell    $::core_insertion_limit $::core_skew_limit \
     capture $::capture_root_cell $::adc_insertion_limit  $::adc_skew_limit \
     link    $::link_root_cell    $::adc_insertion_limit  $::adc_skew_limit \
-    spi     $::spi_root_cell     {}                      {}]
+    spi     $::spi_root_cell     {}                      {} \
+    select  $::ddr_select_root   {}                      {}]
   set report [open $::reports/$name.clock_trees.rpt w]
   puts $report [format "%-8s %-6s %6s %8s %8s %8s %8s  %s" tree corner sinks min mean max skew verdict]
   set missed 0
@@ -184,7 +219,7 @@ proc report_trees {name} {
       set named {}
       set lane_delay [lane_latency $corner]
       foreach pin $sinks {
-        if {[[$pin getMTerm] getName] eq "S"} {
+        if {[[$pin getMTerm] getName] eq "S" || [string match $::select_trim_pattern [[$pin getInst] getName]]} {
           continue
         }
         set time [sink_arrival [sta_pin $pin] $corner]
