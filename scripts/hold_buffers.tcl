@@ -19,14 +19,16 @@ proc area {master} {
     return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Repair names its hold buffers hold*. Any other delay cell counts as well,
-# except those of the DDR delay chains, which the RTL instantiates.
+# Repair names its hold buffers hold*. Every delay cell counts as well,
+# those of the DDR delay chains that the RTL instantiates and those of the
+# scan clock branches included, since each was added to meet a hold check.
 proc is_hold {inst} {
-    if {[regexp {\.u_delay\.} [$inst getName]]} {
-        return 0
-    }
     return [expr {[string match hold* [$inst getName]]
                   || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]
+}
+
+proc is_planned {inst} {
+    return [regexp {\.u_delay\.} [$inst getName]]
 }
 
 # A hold cell serves an SRAM when its output reaches an SRAM pin, directly or
@@ -54,8 +56,8 @@ proc feeds_sram {inst} {
 # Fill and decap cells are physical only and stay out of the cell area, and
 # so do the pad ring's cells.
 set cell_area 0.0
-set counts [dict create sram 0 register 0]
-set areas  [dict create sram 0.0 register 0.0]
+set counts [dict create sram 0 register 0 planned 0]
+set areas  [dict create sram 0.0 register 0.0 planned 0.0]
 set masters [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -69,6 +71,10 @@ foreach inst [$block getInsts] {
         dict incr counts $kind
         dict set areas $kind [expr {[dict get $areas $kind] + [area $master]}]
         dict incr masters [$master getName]
+        if {[is_planned $inst]} {
+            dict incr counts planned
+            dict set areas planned [expr {[dict get $areas planned] + [area $master]}]
+        }
     }
 }
 
@@ -83,6 +89,7 @@ puts $report [format "%-26s %8s %12s" "" cells "area (um2)"]
 puts $report [format "%-26s %8d %12.0f" "on SRAM inputs" [dict get $counts sram] [dict get $areas sram]]
 puts $report [format "%-26s %8d %12.0f" "on register inputs" [dict get $counts register] [dict get $areas register]]
 puts $report [format "%-26s %8d %12.0f" "all hold cells" $hold_count $hold_area]
+puts $report [format "%-26s %8d %12.0f" "of which RTL delay chains" [dict get $counts planned] [dict get $areas planned]]
 puts $report [format "%-26s %8s %12.0f" "standard cells" "" $cell_area]
 puts $report ""
 dict for {name count} $masters {

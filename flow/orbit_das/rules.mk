@@ -29,7 +29,7 @@ define top_openroad
 	@cat $(TOP_BUILD)/logs/$(or $(4),$(1)).time
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-corners top-gds top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-corners top-gds top-ci top-hold
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_pdn.odb
@@ -104,6 +104,12 @@ $(TOP_BUILD)/objects/eco.done: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/eco.tcl $(TO
 
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/objects/eco.done $(TOP_FLOW)/image.tcl
 	$(call top_openroad,image,-gui,TOP_IMAGE_DB=6_final.odb TOP_IMAGE=final.png,image_final)
+
+# Hold-cell share of the routed top's cell area
+top-hold: $(TOP_BUILD)/objects/eco.done
+	env TOP_REPORT_DB=$(ROOT)/$(TOP_BUILD)/6_final.odb \
+	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit \
+	    -log $(TOP_BUILD)/logs/hold_6_final.log scripts/hold_buffers.tcl
 
 # Each corner in a session of its own, since the forwarded clock's latency
 # mixes the corners of one session.
