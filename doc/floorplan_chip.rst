@@ -158,7 +158,7 @@ scan segments, tie cells, ``repair_design`` and detailed placement to
 ``reports/place.png``. ``make top-cts`` builds the trees and repairs timing
 (``5_cts.odb``), ``make top-route`` routes, fills and extracts
 (``6_final.odb``, ``reports/final.png``), ``make top-gds`` streams the GDS
-with seal ring and metal fill, and ``make top-corners`` times each corner in
+with seal ring and fill, and ``make top-corners`` times each corner in
 a session of its own. ABC keeps its speed script,
 which gave 13,100 cells and +0.80 ns on ``core_clk`` at placement, against
 19,500 cells and -1.50 ns with the area script. ABC's buffers are removed
@@ -402,9 +402,22 @@ a violation. The rows are filled with ``sg13g2_fill_*`` cells only.
 The GDS merges the kit's cells, pads, bond pads and buffer macros with the
 lane's GDS (``make top-gds``). The kit's seal ring is copied into the top
 cell as trapezoids, so that no ring reaches the GDS as a polygon with a cut
-line. The kit's filler then adds Metal1 to TopMetal2 fill inside the ring.
-Activ and GatPoly are not filled. The following table gives the results of
-run R2.
+line. Fill is then drawn by ``fill.py`` in place of the kit's filler, whose
+Activ and GatPoly step did not finish on this die and whose Metal2 fill
+stayed under the global minimum. Activ:filler squares of 4.6 um, each with
+two GatPoly:filler bars of 0.8 um in its gutter, are placed on a 6.4 um
+pitch outside every cell outline and 1.5 um clear of it, so that no device
+layer lies over a cell, a filler row or a pad. Metal1 to Metal5 are filled
+over the lanes and the standard cells as well, but not over the pads or the
+SRAMs, whose bit-cell array is completed by the foundry. Squares of 4 um
+(4.4 um on Metal2) come first, then squares of 2 um and 1 um in what is
+left, 0.42 um from drawn metal. TopMetal1 and TopMetal2 get plates of
+5 x 10 um, 3 um from drawn metal. All fill stays 4.9 um inside the seal ring
+and lies in the top cell as plain shapes. On the R2 layout the step took
+under 4 minutes and 1.8 GB, Activ rose from 31.4% to 37.3% and Metal2 from
+34.2% (kit filler) to 39.5% of the die, and ``make top-density`` found the
+kit's density deck and fill rules clean. The following table gives the
+results of run R2.
 
 ================================  ================================
 Item                              Value

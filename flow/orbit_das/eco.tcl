@@ -101,13 +101,33 @@ set route_arguments [list \
   -drc_report_iter_step 5 \
   -verbose 1]
 
+# Diode insertion routes globally again, which stops with GRT-0183 on a
+# trunk net that carries its rule, so the rules are off for it and for the
+# detailed routes after it. Restored before a detailed route, a rule left a
+# trunk net open, because its guides were made without it. The rules are
+# put back once routing is done, and the trunk wires routed before keep
+# their width.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend ruled_nets $net $rule
+  }
+}
+
 if {[llength $new_cells] > 0} {
   detailed_route {*}$route_arguments
   set round 0
   while {[check_antennas] && $round < $antenna_rounds} {
+    foreach {net rule} $ruled_nets {
+      $net setNonDefaultRule NULL
+    }
     repair_antennas $antenna_cell
     detailed_route {*}$route_arguments
     incr round
+  }
+  foreach {net rule} $ruled_nets {
+    $net setNonDefaultRule $rule
   }
 }
 check_antennas -report_file $reports/6_eco.antenna.rpt
@@ -140,4 +160,3 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 report_stage 6_eco
-report_trees 6_eco

@@ -135,7 +135,7 @@ TOP_GDS_IN   = $(TOP_KIT)/gds/sg13g2_stdcell.gds $(TOP_KIT)/gds/sg13g2_io.gds \
                $(TOP_SRAM_KIT)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(abspath $(LANE_GDS))
 TOP_MAP      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 TOP_KLAYOUT  = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-TOP_FILLER   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+TOP_DRC      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 # KLayout finds the LEFs relative to the DEF's folder, so the technology
 # file is made for the build folder. Streamed from anywhere else, the GDS
@@ -159,14 +159,28 @@ $(TOP_BUILD)/objects/6_sealed.gds: $(TOP_BUILD)/objects/6_merged.gds $(TOP_FLOW)
 	$(TOP_KLAYOUT) -r $(TOP_FLOW)/seal_ring.py -rd input=$< -rd output=$@ > $(TOP_BUILD)/logs/seal_ring.log 2>&1
 	@tail -1 $(TOP_BUILD)/logs/seal_ring.log
 
-# The kit's filler fills Metal1 to TopMetal2 inside the seal ring. Its
-# Activ and poly step ran for over half an hour on a die of this size, so
-# it is left out.
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/objects/6_sealed.gds
+# Own fill in place of the kit's filler, whose Activ and GatPoly step ran
+# for over half an hour on this die and whose Metal2 fill stayed under the
+# global minimum. Activ and GatPoly go outside every cell, metal everywhere
+# but over the pads and SRAMs.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/objects/6_sealed.gds $(TOP_FLOW)/fill.py
 	/usr/bin/time -f "fill: %e s, %M KB peak" -o $(TOP_BUILD)/logs/fill.time \
-	$(TOP_KLAYOUT) -r $(TOP_FILLER) -rd output_file=$(ROOT)/$@ -rd no_activ $< \
+	klayout -b -r $(TOP_FLOW)/fill.py -rd input=$< -rd output=$(ROOT)/$@ -rd threads=$(TOP_CORES) \
 	    > $(TOP_BUILD)/logs/fill.log 2>&1
 	@cat $(TOP_BUILD)/logs/fill.time
+
+# The kit's density deck (global and 800 um windows) and its fill rules.
+# fill.py holds the fill to the 5 nm grid itself.
+# The density deck takes about 20 minutes on this die.
+.PHONY: top-density
+top-density: $(TOP_BUILD)/6_final.gds
+	rm -rf $(TOP_BUILD)/density $(TOP_BUILD)/fill_rules
+	python3 $(TOP_DRC) --path=$< --topcell=orbit_das --run_dir=$(TOP_BUILD)/density \
+	    --density_only --density_thr=$(TOP_CORES)
+	python3 $(TOP_DRC) --path=$< --topcell=orbit_das --run_dir=$(TOP_BUILD)/fill_rules \
+	    --table=activfiller --table=gatpolyfiller --table=metalnfiller \
+	    --table=topmetal1filler --table=topmetal2filler --table=sealring \
+	    --mp=$(TOP_CORES)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

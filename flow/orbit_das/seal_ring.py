@@ -3,7 +3,6 @@
 # ===========================================================================
 
 import re
-import sys
 
 import pya
 
@@ -17,7 +16,7 @@ top = layout.top_cell()
 
 library = pya.Library.library_by_name("SG13_dev")
 if library is None:
-    sys.exit("the SG13_dev cell library is not loaded, run klayout with -n sg13g2")
+    raise RuntimeError("the SG13_dev cell library is not loaded, run klayout with -n sg13g2")
 declaration = library.layout().pcell_declaration("sealring")
 
 # The cell's size excludes the edge box on each side, as in the kit's
@@ -34,7 +33,7 @@ height = die.height() - 2 * edge_box
 ring = layout.cell(layout.add_pcell_variant(library, declaration.id(), {"w": f"{height}u", "l": f"{width}u"}))
 extent = ring.dbbox()
 if extent.right > die.right or extent.top > die.top:
-    sys.exit(f"seal ring {extent} leaves the die {die}")
+    raise RuntimeError(f"seal ring {extent} leaves the die {die}")
 
 pieces = 0
 for layer in layout.layer_indexes():
