@@ -309,6 +309,8 @@ foreach {pin tree} $sram_clocks {
 # trail their tree. Each clock inverter and latch more than
 # inverter_lead_floor behind the tree's mean is moved up its branch to the
 # net that arrives early by that excess, but never above the tree's root.
+# The capture tree's root is a buffer too, and in run R3 an inverter climbed
+# past it onto the mux output, 0.87 ns ahead of the tree's mean.
 # All arrivals are read before any move. Lifting every late register in the
 # same way made the skew worse. The DDR cells' registers hang on the select
 # tree behind the trim and are left alone, and the chain heads are hung
@@ -344,7 +346,8 @@ foreach root_cell [list $core_root_cell $capture_root_cell $link_root_cell] {
       set best $net
       set best_miss $excess
       set driver $buffer
-      while {[string match sg13g2_buf_* [[$driver getMaster] getName]] && ![regexp {^(core|link)_trunk_} [$driver getName]]} {
+      while {[string match sg13g2_buf_* [[$driver getMaster] getName]] && ![regexp {^(core|link)_trunk_} [$driver getName]]
+             && [$driver getName] ne $root_cell} {
         set up [[$driver findITerm A] getNet]
         set driver [lindex [lmap term [$up getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
         if {$driver eq ""} {

@@ -38,6 +38,17 @@ foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [$inst getPlacementStatus]
 }
 
+# Every rule comes off before the incremental routes, and stays off. The
+# router rips up trunk wires near the changes, and a trunk net that kept
+# its rule, or got it back before a detailed route, was left open in run R3
+# with no violation reported. The trunk wires routed before keep their
+# width and spacing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -101,33 +112,13 @@ set route_arguments [list \
   -drc_report_iter_step 5 \
   -verbose 1]
 
-# Diode insertion routes globally again, which stops with GRT-0183 on a
-# trunk net that carries its rule, so the rules are off for it and for the
-# detailed routes after it. Restored before a detailed route, a rule left a
-# trunk net open, because its guides were made without it. The rules are
-# put back once routing is done, and the trunk wires routed before keep
-# their width.
-set ruled_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ruled_nets $net $rule
-  }
-}
-
 if {[llength $new_cells] > 0} {
   detailed_route {*}$route_arguments
   set round 0
   while {[check_antennas] && $round < $antenna_rounds} {
-    foreach {net rule} $ruled_nets {
-      $net setNonDefaultRule NULL
-    }
     repair_antennas $antenna_cell
     detailed_route {*}$route_arguments
     incr round
-  }
-  foreach {net rule} $ruled_nets {
-    $net setNonDefaultRule $rule
   }
 }
 check_antennas -report_file $reports/6_eco.antenna.rpt

@@ -35,7 +35,7 @@ top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_pdn.odb
 top-place:     $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/reports/place.png
 top-cts:       $(TOP_BUILD)/5_cts.odb
-top-route:     $(TOP_BUILD)/objects/eco.done $(TOP_BUILD)/reports/final.png
+top-route:     $(TOP_BUILD)/objects/reroute.done $(TOP_BUILD)/reports/final.png
 top-gds:       $(TOP_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
@@ -102,11 +102,22 @@ $(TOP_BUILD)/objects/eco.done: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/eco.tcl $(TO
 	@mkdir -p $(dir $@)
 	touch $@
 
-$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/objects/eco.done $(TOP_FLOW)/image.tcl
+# Extraction finds nets that the router left open. They are routed again,
+# and the stage fails unless a second extraction finds none. It rewrites
+# 6_final.odb in place, as the hold repair does.
+$(TOP_BUILD)/objects/reroute.done: $(TOP_BUILD)/objects/eco.done $(TOP_FLOW)/reroute.tcl
+	$(call top_openroad,reroute,,,reroute_check)
+	$(call top_openroad,reroute,,REROUTE_PASS=1,reroute)
+	$(call top_openroad,reroute,,,reroute_verify)
+	test ! -s $(TOP_BUILD)/objects/open_nets.txt
+	touch $(TOP_BUILD)/objects/eco.done
+	touch $@
+
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/objects/reroute.done $(TOP_FLOW)/image.tcl
 	$(call top_openroad,image,-gui,TOP_IMAGE_DB=6_final.odb TOP_IMAGE=final.png,image_final)
 
 # Hold-cell share of the routed top's cell area
-top-hold: $(TOP_BUILD)/objects/eco.done
+top-hold: $(TOP_BUILD)/objects/reroute.done
 	env TOP_REPORT_DB=$(ROOT)/$(TOP_BUILD)/6_final.odb \
 	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit \
 	    -log $(TOP_BUILD)/logs/hold_6_final.log scripts/hold_buffers.tcl
@@ -146,7 +157,7 @@ $(TOP_BUILD)/objects/klayout.lyt: $(TOP_KIT)/sg13g2.lyt $(LANE_LEF)
 	    --lef-files $(TOP_LEFS) --reference-dir $(ROOT)/$(TOP_BUILD) --map-files $(TOP_MAP)
 
 # The SRAMs' GDS holds empty bit-cell placeholders that the merge may skip.
-$(TOP_BUILD)/objects/6_merged.gds: $(TOP_BUILD)/objects/eco.done $(TOP_BUILD)/objects/klayout.lyt $(LANE_GDS)
+$(TOP_BUILD)/objects/6_merged.gds: $(TOP_BUILD)/objects/reroute.done $(TOP_BUILD)/objects/klayout.lyt $(LANE_GDS)
 	cd $(TOP_BUILD) && env GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    /usr/bin/time -f "merge: %e s, %M KB peak" -o logs/merge.time \
 	    klayout -zz -rd design_name=orbit_das -rd in_def=6_final.def \
