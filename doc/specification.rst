@@ -517,7 +517,18 @@ and 2.0% from the pads to the lane pins.
 
 The RTL is frozen at commit 82f6b80. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit.
+commit. The following table lists the changes made since.
+
+=======  =====================================  ====================================================
+Commit   Change                                 Reason
+=======  =====================================  ====================================================
+13c3ea8  a ``buf_8`` driver on every link pad   sign-off of run R2: link output setup -0.903 ns at
+                                                slow, the last delay stage driving its pad
+ac35fb1  link pins launched by a register pair  the same miss: with drivers alone no stage count met
+         and an XOR, with edge trims            both ends (ECO estimates on the R2 layout)
+=======  =====================================  ====================================================
+
+Neither change touches the lane.
 
 The lane outline is fixed at freeze from the standard-cell area at
 placement, so that the cells fill 52% of the rows that remain after the
@@ -546,16 +557,14 @@ the lane outline carries into the chip as follows.
 Item                         Value           Derivation
 ===========================  ==============  ==========================================
 Die width                    2,908.00 um     2 x 320 + 28 south pads x 81
-Core height                  3,516 um        100 + 4 x 729.04 + 3 x 40 + 40 + 219.77
+Core height                  3,519.18 um     100 + 4 x 729.04 + 3 x 40 + 40 + 219.77
                                              + 120, on the row grid
-Die height                   about 4,242 um  core height + 2 x 362.88
-Chip die area                about 12.34 mm2 2,908.00 x 4,242
-West edge slots              44              (4,242 - 640) / 81, 30 used
+Die height                   4,244.94 um     core height + 2 x 362.88
+Chip die area                12,344,286 um2  2,908.00 x 4,244.94
+West edge slots              44              (4,244.94 - 640) / 81, 30 used
 ===========================  ==============  ==========================================
 
 The lane flow builds the fixed outline from this commit on. Run F1 placed
-the frozen RTL in it at 52.0% row density with +0.768 ns of setup slack.
-Note that the routed lane and the routed chip of runs L1 and R1 still use
-the trial outline of 1,620.00 x 850.00 um (1,377,000 um2, row density
-36.7%) and the chip die of 2,908.00 x 4,728.78 um (13.75 mm2) that follows
-from it. Neither level has yet been routed in the fixed outline.
+the frozen RTL in it at 52.0% row density with +0.768 ns of setup slack,
+and run L2 routed and signed it off. The chip of run R3 is built on the
+views of L2 and has the die given above.

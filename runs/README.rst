@@ -39,6 +39,9 @@ R2     orbit_das   routed      -0.903    -5.972    -2.438 shift  0         0    
                                                                                             outputs miss setup at slow, shift
                                                                                             hold and chain-head port skew open;
                                                                                             area at placement
+R3     orbit_das   routed      +0.032    0         +0.087 shift  0         0      413,386   on the fixed lane (L2); every
+                                                                                            timing item met in both modes;
+                                                                                            hold cells 2.54%; area at placement
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records
@@ -46,4 +49,5 @@ R2     orbit_das   routed      -0.903    -5.972    -2.438 shift  0         0    
 
 Each run that decided something has a short record in this folder, named
 after its level and stage. The pictures ``das_lane_place.png`` and
-``orbit_das_place.png`` show runs P1 and T1.
+``orbit_das_place.png`` show runs P1 and T1, and ``das_lane_final.png`` and
+``orbit_das_final.png`` runs L2 and R3.

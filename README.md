@@ -9,7 +9,7 @@ polarization and unwrap its phase. The chip top (`orbit_das`) merges the
 lanes back into gate order and sends the differential phase across a
 programmable gauge on a DDR link, one 16-bit word per gate.
 
-<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R1"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L1">
+<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R3"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
 
 The design is specified in `doc/specification.rst` and its ports and
 registers in `doc/interface.rst`. The plan review is in
@@ -17,49 +17,62 @@ registers in `doc/interface.rst`. The plan review is in
 
 ## Status
 
-The design is **not signed off**. The lane `das_lane` reached **SIGNOFF
-PASS** in a whole sign-off run (run L1: every check, DRC and LVS included,
-`runs/das_lane_signoff_l1.txt`), on the layout that the flow of commit
-399e474 builds with the trial outline of 1,620 x 850 um. At RTL freeze
-(RTL of commit 82f6b80) the lane outline was then fixed at 1,620 x
-729.04 um for the specified 52% utilization; that outline has been placed
-(run F1) but not yet routed, so the lane's sign-off has to be repeated on
-it. The chip top `orbit_das` has been routed (run R1) and its sign-off run,
-without DRC and LVS, fails on the items in `signoff/pending`: the link
-outputs miss setup and hold, shift-mode hold at the top is not repaired,
-and several structural listings are missing. Flat timing across both levels
-has not yet run on complete parasitics.
+The design is **not signed off**. The RTL is frozen at commit 82f6b80, with
+two later changes to the link output cells that the chip's sign-off called
+for (specification, section 12).
+
+- The lane `das_lane` has **SIGNOFF PASS** in a whole sign-off run, DRC and
+  LVS included, in the outline fixed at freeze (1,620 x 729.04 um, run L2,
+  `runs/das_lane_signoff_l2.txt`).
+- The chip `orbit_das` (run R3, die 2,908 x 4,244.94 um) passes every
+  timing item of its sign-off in both modes at the slow, typical and fast
+  corners, and its LVS, routing, clock, crossing, structure, equivalence,
+  gate-level simulation and IR checks (`runs/orbit_das_signoff_r3.txt`).
+  Its whole sign-off run reports FAIL only because the pending rows it
+  started with no longer matched a miss. Its DRC had not finished when this
+  status was written, and it stays open in `signoff/pending`.
+- Open against the targets: the ADC capture and link trees miss the 0.5 ns
+  skew limit at the slow and typical corners (1.058 and 1.127 ns at slow),
+  and the chip's DRC result. The flat timing check has not yet run on the
+  layouts of R3.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, a631260 |
-| Gates per pulse | 4,096 | 4,096 | chip bench workload, a631260 |
-| Dropped samples | 0 | 0 | chip bench workload, a631260 |
-| Lane latency | at most 40 cycles | 34 | lane bench, a631260 |
-| Lane gate interval | at most 8 cycles | 8 | lane bench, a631260 |
-| Lane size | about 17,000 cells | 15,809 synthesized, 20,440 placed and routed | L1, 399e474 |
-| Top size | about 14,000 cells | 13,241 synthesized | T1, 433b728 |
-| Lane setup, slow, 5% OCV | met in func and shift | +0.569 ns func, +5.953 ns shift | L1, 399e474 |
-| Lane hold, func and shift | met at every corner | slow +0.229, typical +0.129, fast +0.058 ns | L1, 399e474 |
-| Lane hold buffers | at most 10% of cell area | 2.70% | L1, 399e474 |
-| Lane clock skew, SRAMs counted | at most 0.5 ns | 0.322 ns | L1, 399e474 |
-| SRAM clock lead on lane registers | at most 0.4 ns | 0.116 ns slow | L1, 399e474 |
-| Lane IR drop | at most 1.0% | 0.083% | L1, 399e474 |
-| Lane DRC and LVS | clean | clean | L1, 399e474 |
-| Lane utilization at freeze | 52% | 52.0% at placement in the fixed outline | F1, 399e474 |
+| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1 |
+| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1 |
+| Dropped samples | 0 | 0 | chip bench workload, ac35fb1 |
+| Lane latency | at most 40 cycles | 34 | L2 sign-off, 02a6084 |
+| Lane gate interval | at most 8 cycles | 8 | L2 sign-off, 02a6084 |
+| Lane size | about 17,000 cells | 15,809 synthesized, 20,481 placed and routed | L2, 02a6084 |
+| Top size | about 14,000 cells | 13,241 synthesized, 17,117 placed | T1, 433b728; R3, 79ba72f |
+| Lane setup, slow, 5% OCV | met in func and shift | +0.549 ns func, +6.037 ns shift | L2, 02a6084 |
+| Lane hold, func and shift | met at every corner | slow +0.272, typical +0.187, fast +0.110 ns | L2, 02a6084 |
+| Lane hold buffers | at most 10% of cell area | 2.97% | L2, 02a6084 |
+| Lane clock skew, SRAMs counted | at most 0.5 ns | 0.302 ns | L2, 02a6084 |
+| SRAM clock lead on lane registers | at most 0.4 ns | 0.189 ns slow | L2, 02a6084 |
+| Lane IR drop | at most 1.0% | 0.102% | L2, 02a6084 |
+| Lane DRC and LVS | clean | clean | L2, 02a6084 |
+| Lane utilization at freeze | 52% | 52.0% of the row area at placement | F1 and L2, 02a6084 |
 | Channels between lanes | at most 40 um | 39.98 um | T1, 433b728 |
-| Top setup, slow, 5% OCV | met in func and shift | link outputs -0.851 ns, every other path met | R1 sign-off, b7a566f |
-| Top hold, func | met at every corner | SRAM inputs -0.054 ns slow, link outputs -0.851 ns fast, -0.593 ns typical | R1 sign-off |
-| Top hold, shift | met at every corner | -2.700 ns slow, -1.735 typical, -1.200 fast (171 scan hops) | R1 sign-off |
-| Top hold buffers | at most 10% of cell area | not yet measured on the routed top | open |
-| Core clock insertion and chip skew | 5.9 ns, 0.8 ns | not yet measured on the routed top | open |
-| ADC and link clock insertion and skew | 3.5 ns, 0.5 ns | not yet measured on the routed top | open |
-| Top IR drop | at most 2.0% | passed in R1 sign-off (figure in its report, not yet recorded) | R1 sign-off |
-| Top DRC and LVS | clean | not yet run | open |
-| Flat timing across both levels | met | fails to run: 443 drivers without parasitics | open |
+| Top setup, slow, 5% OCV | met in func and shift | +0.032 ns func (link_data[0]), +5.709 ns shift | R3 sign-off, 5b66a4c |
+| Top hold, func | met at every corner | slow +0.301, typical +0.171, fast +0.093 ns | R3 sign-off, 5b66a4c |
+| Top hold, shift | met at every corner | slow +0.283, typical +0.160, fast +0.087 ns | R3 sign-off, 5b66a4c |
+| Link output window | 1.0 to 6.0 ns after each edge | setup +0.032 slow, hold +0.233 fast | R3 sign-off, 5b66a4c |
+| Top hold buffers | at most 10% of cell area | 2.54%, every delay cell counted | R3, 5b66a4c |
+| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.004 ns, 0.765 ns at slow | R3, 79ba72f |
+| ADC and link clock insertion | at most 3.5 ns | 2.773 and 3.382 ns at slow | R3, 79ba72f |
+| ADC and link clock skew | at most 0.5 ns | **1.058 and 1.127 ns at slow, open** | R3, 79ba72f |
+| Top IR drop | at most 2.0% | see the R3 record | R3 sign-off, 5b66a4c |
+| Top LVS | clean | see the R3 record | R3 sign-off, 5b66a4c |
+| Top DRC | clean | **not finished, open** | R3 sign-off, 5b66a4c |
+| Flat timing across both levels | met | **not yet run on R3, open** | open |
+
+The R3 layout was built with the flow of 79ba72f through finishing and
+with that of 5b66a4c for the hold ECO, the open-net check and the GDS
+(`runs/top_route_r3.rst`).
 
 ## Layout of the repository
 
