@@ -19,7 +19,10 @@ check and the GDS with that of commit 5b66a4c, whose only other change is
 the clock stage's lift fix below. A whole sign-off run with ``--record``
 followed. Every timing
 item passes in both modes at all three corners, and so do LVS, routing,
-clocks, crossings, structure and equivalence. The figures below are from
+clocks, crossings, structure, equivalence, power and IR (1.038% on VDD,
+0.661% on VSS). DRC, which took 35 minutes with the chip's own fill, finds
+one marker. The verdict is SIGNOFF FAIL, with six items failing only on
+pending rows that no longer matched a miss. The figures below are from
 that run unless noted, and its verdict lines are in
 ``orbit_das_signoff_r3.txt``.
 
@@ -102,7 +105,19 @@ flushes all eight chains (1,226 and 1,227 flops, 9,807 in all) and
 
 The capture and link trees miss the 0.5 ns skew limit at the slow and
 typical corners (1.058 and 1.127 ns at slow), although no timing item
-fails. The chip's DRC had not finished when this record was written. The
+fails. DRC reports one marker:
+
+.. code-block:: text
+
+   fail rule/TM2.bR: 1 of 'Min. space of TopMetal2 lines if, at least one line
+        is wider than 2.5 um and the parallel run is more than 50.0 um is 5.0 um'
+        at (1696.60, 1974.76)
+
+A 5 um VSS stripe on TopMetal2 at y = 1,970 um, one of three that the grid
+holds at the lane pitch, runs 4.53 um from the 10 um VDD core strap at
+y = 1,982.03 um over 1,590 um. The grid has not been mended. The 876 pad
+markers where a bond pad meets its I/O cell lie inside the kit's cells and
+are not counted. The
 clock stage's fix that keeps a late-edge lift below the tree's root (flow
 commit 5b66a4c) was made after this run's tree was built and has not been
 through a routed run, so a rebuild from that commit gives a different

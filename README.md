@@ -25,15 +25,18 @@ for (specification, section 12).
   LVS included, in the outline fixed at freeze (1,620 x 729.04 um, run L2,
   `runs/das_lane_signoff_l2.txt`).
 - The chip `orbit_das` (run R3, die 2,908 x 4,244.94 um) passes every
-  timing item of its sign-off in both modes at the slow, typical and fast
-  corners, and its LVS, routing, clock, crossing, structure, equivalence,
-  gate-level simulation and IR checks (`runs/orbit_das_signoff_r3.txt`).
-  Its whole sign-off run reports FAIL only because the pending rows it
-  started with no longer matched a miss. Its DRC had not finished when this
-  status was written, and it stays open in `signoff/pending`.
-- Open against the targets: the ADC capture and link trees miss the 0.5 ns
-  skew limit at the slow and typical corners (1.058 and 1.127 ns at slow),
-  and the chip's DRC result. The flat timing check has not yet run on the
+  timing item of its whole sign-off run in both modes at the slow, typical
+  and fast corners, and its LVS, routing, clock, crossing, structure,
+  equivalence, gate-level simulation, power and IR checks
+  (`runs/orbit_das_signoff_r3.txt`). DRC finds one marker (TM2.bR, two
+  TopMetal2 supply stripes 4.53 um apart where 5.0 um is required), listed
+  in `signoff/pending`. The run's verdict is SIGNOFF FAIL: besides that
+  marker, six items fail only because the pending rows it started with no
+  longer matched a miss. Those rows are removed, and the verdict of a new
+  whole run is not yet known.
+- Open against the targets: the DRC marker, and the ADC capture and link
+  trees miss the 0.5 ns skew limit at the slow and typical corners (1.058
+  and 1.127 ns at slow). The flat timing check has not yet run on the
   layouts of R3.
 
 The following table gives the targets against the measured results. Each
@@ -65,9 +68,9 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 | Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.004 ns, 0.765 ns at slow | R3, 79ba72f |
 | ADC and link clock insertion | at most 3.5 ns | 2.773 and 3.382 ns at slow | R3, 79ba72f |
 | ADC and link clock skew | at most 0.5 ns | **1.058 and 1.127 ns at slow, open** | R3, 79ba72f |
-| Top IR drop | at most 2.0% | see the R3 record | R3 sign-off, 5b66a4c |
-| Top LVS | clean | see the R3 record | R3 sign-off, 5b66a4c |
-| Top DRC | clean | **not finished, open** | R3 sign-off, 5b66a4c |
+| Top IR drop | at most 2.0% | 1.038% VDD, 0.661% VSS | R3 sign-off, 5b66a4c |
+| Top LVS | clean | clean (lane checked in its own run) | R3 sign-off, 5b66a4c |
+| Top DRC | clean | **1 marker (TM2.bR), open**; density clean | R3 sign-off, 5b66a4c |
 | Flat timing across both levels | met | **not yet run on R3, open** | open |
 
 The R3 layout was built with the flow of 79ba72f through finishing and
