@@ -99,6 +99,12 @@ select    4.100        4.133        4.205        0.105        offset
 The project checks on the routed netlists pass: ``make check-scan-top``
 flushes all eight chains (1,226 and 1,227 flops, 9,807 in all) and
 ``make check-four-state`` leaves none of 36 watched outputs unknown.
+Flat timing (``make check-flat-timing``, with the chip's SPEFs from a
+sign-off run of the parasitics check alone, since a whole run leaves its
+parasitics folder empty) passes all six sessions with no unannotated
+driver: setup +0.032, +2.010 and +3.003 ns and hold +0.275, +0.171 and
++0.093 ns in ``func`` at slow, typical and fast, and hold +0.275, +0.160
+and +0.087 ns in ``shift``.
 
 4. Open
 =======

@@ -36,8 +36,10 @@ for (specification, section 12).
   whole run is not yet known.
 - Open against the targets: the DRC marker, and the ADC capture and link
   trees miss the 0.5 ns skew limit at the slow and typical corners (1.058
-  and 1.127 ns at slow). The flat timing check has not yet run on the
-  layouts of R3.
+  and 1.127 ns at slow).
+- Flat timing across both levels (the sign-off netlists and SPEFs of L2 and
+  R3, both modes, three corners) passes: setup +0.032 ns and hold +0.087 ns
+  at worst.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
@@ -71,7 +73,7 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 | Top IR drop | at most 2.0% | 1.038% VDD, 0.661% VSS | R3 sign-off, 5b66a4c |
 | Top LVS | clean | clean (lane checked in its own run) | R3 sign-off, 5b66a4c |
 | Top DRC | clean | **1 marker (TM2.bR), open**; density clean | R3 sign-off, 5b66a4c |
-| Flat timing across both levels | met | **not yet run on R3, open** | open |
+| Flat timing across both levels | met | setup +0.032 ns func slow, hold +0.093 func fast, +0.087 shift fast | R3 and L2, 1f37add |
 
 The R3 layout was built with the flow of 79ba72f through finishing and
 with that of 5b66a4c for the hold ECO, the open-net check and the GDS
