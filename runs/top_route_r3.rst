@@ -119,9 +119,12 @@ fails. DRC reports one marker:
         is wider than 2.5 um and the parallel run is more than 50.0 um is 5.0 um'
         at (1696.60, 1974.76)
 
-A 5 um VSS stripe on TopMetal2 at y = 1,970 um, one of three that the grid
-holds at the lane pitch, runs 4.53 um from the 10 um VDD core strap at
-y = 1,982.03 um over 1,590 um. The grid has not been mended. The 876 pad
+A 5 um VSS stripe on TopMetal2 at y = 1,970 um runs 4.53 um from the 10 um
+VDD core strap at y = 1,982.03 um over 1,590 um. It is one of three such
+stripes, one in each lane channel and as long as a lane, which the grid
+generator adds there and ``pdn.tcl`` does not ask for. Only this one lies
+next to a core strap. The grid has not been mended, and no run has yet
+checked a change to it. The 876 pad
 markers where a bond pad meets its I/O cell lie inside the kit's cells and
 are not counted. The
 clock stage's fix that keeps a late-edge lift below the tree's root (flow
