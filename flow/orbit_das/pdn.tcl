@@ -24,9 +24,13 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_t
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -offset $topmetal1_offset -extend_to_core_ring
 
-# The TopMetal2 pitch divides the lane pitch and the straps sit a quarter
-# pitch off the edge of lane 0, so that no strap straddles a lane edge and
-# loses its vias to the lane's pins.
+# The TopMetal2 straps come in pairs, VDD under VSS, whose pitch divides the
+# lane pitch. One pair sits in the middle of each 40 um channel between
+# lanes, so that no strap straddles a lane edge and loses its vias to the
+# lane's pins, and so that the channel's rails find both nets on TopMetal2.
+# Left to itself, pdngen mends a channel that lacks one net with a narrowed
+# stripe of its own, and such a stripe stood 4.53 um from a 10 um strap,
+# under the 5 um that TopMetal2 needs beside a wide line (TM2.bR).
 set block      [ord::get_db_block]
 set core_y0    [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set lane0_y    [ord::dbu_to_microns [lindex [[$block findInst u_lane0] getLocation] 1]]
@@ -34,9 +38,11 @@ set lane1_y    [ord::dbu_to_microns [lindex [[$block findInst u_lane1] getLocati
 set lane_pitch [expr {$lane1_y - $lane0_y}]
 set strap_step [expr {$lane_pitch / round($lane_pitch / $topmetal2_pitch)}]
 set strap_step [expr {round(100 * $strap_step) / 100.0}]
-set strap_base [expr {round(100 * fmod($lane0_y - $core_y0 + $strap_step / 4, $strap_step)) / 100.0}]
+# pdngen's offset places the centre line of the pair's first strap.
+set pair_base  [expr {$lane1_y - $lane_channel / 2 - ($topmetal2_width + $topmetal2_spacing) / 2}]
+set strap_base [expr {round(100 * fmod($pair_base - $core_y0, $strap_step)) / 100.0}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $strap_step \
-  -offset $strap_base -extend_to_core_ring
+  -spacing $topmetal2_spacing -offset $strap_base -starts_with POWER -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

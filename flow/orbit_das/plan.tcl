@@ -109,6 +109,7 @@ set topmetal1_pitch    75.6
 set topmetal1_offset   13.6
 set topmetal2_width    10.0
 set topmetal2_pitch    75.6
+set topmetal2_spacing  10.0
 set sram_strap_width    3.0
 set sram_strap_pitch   20.0
 set sram_strap_offset   5.0
