@@ -220,7 +220,10 @@ set minutes(tree) [expr {([clock seconds] - $start) / 60.0}]
 # Each SRAM clock pin goes onto the tree buffer within reach whose arrival
 # lands it nearest sram_clock_lead ahead of the mean of the tree's registers
 # at the slow corner. The macro's input hold of 0.7 to 1.0 ns at that corner
-# takes the lead as margin.
+# takes the lead as margin. In run R4, hung for a lead of 0.30 ns, the
+# buffer macros' clock pins arrived 0.26 ns (core) and 0.48 ns (link) ahead
+# of their trees' means once extracted, the earliest sinks of both trees,
+# so the lead is now 0.20 ns.
 proc tree_buffers {root_cell} {
   set found {}
   set nets [list [[[$::block findInst $root_cell] findITerm X] getNet]]
@@ -297,93 +300,6 @@ proc hang_on_tree {pin root_cell target tries} {
     [[$pin getInst] getName] [[$pin getMTerm] getName] [$best_net getName] $best_miss]
 }
 
-estimate_parasitics -placement
-set tree_root [dict create core $core_root_cell link $link_root_cell]
-foreach {pin tree} $sram_clocks {
-  set root_cell [dict get $tree_root $tree]
-  hang_on_tree $pin $root_cell [expr {[register_mean $root_cell slow] - $sram_clock_lead}] $sram_clock_tries
-}
-
-# The input pads pass a falling edge about 0.6 ns slower than a rising one
-# at the slow corner, so the falling-edge registers and the lockup latches
-# trail their tree. Each clock inverter and latch more than
-# inverter_lead_floor behind the tree's mean is moved up its branch to the
-# net that arrives early by that excess, but never above the tree's root.
-# The capture tree's root is a buffer too, and in run R3 an inverter climbed
-# past it onto the mux output, 0.87 ns ahead of the tree's mean.
-# All arrivals are read before any move. Lifting every late register in the
-# same way made the skew worse. The DDR cells' registers hang on the select
-# tree behind the trim and are left alone, and the chain heads are hung
-# apart below.
-set lifts {}
-set added [dict create]
-foreach root_cell [list $core_root_cell $capture_root_cell $link_root_cell] {
-  set target [register_mean $root_cell slow]
-  foreach buffer [tree_buffers $root_cell] {
-    set net [[$buffer findITerm X] getNet]
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {![$load isInputSignal]} {
-        continue
-      }
-      if {[[$load getMTerm] getName] eq "GATE_N"} {
-        set probe $load
-      } elseif {[[$inst getMaster] getName] eq $clock_inverter_cell && [[$inst findITerm Y] getNet] ne "NULL"} {
-        foreach sink [[[$inst findITerm Y] getNet] getITerms] {
-          if {[$sink isInputSignal]} {
-            set probe $sink
-          }
-        }
-      } else {
-        continue
-      }
-      set excess [expr {[sink_arrival [sta_pin $probe] slow] - $target}]
-      set name [[$probe getInst] getName]
-      if {$excess < $inverter_lead_floor || [regexp $ddr_half_pattern $name] || [regexp $chain_head_pattern $name]} {
-        continue
-      }
-      set wanted [expr {[sink_arrival [sta_pin [$buffer findITerm X]] slow] - $excess}]
-      set best $net
-      set best_miss $excess
-      set driver $buffer
-      while {[string match sg13g2_buf_* [[$driver getMaster] getName]] && ![regexp {^(core|link)_trunk_} [$driver getName]]
-             && [$driver getName] ne $root_cell} {
-        set up [[$driver findITerm A] getNet]
-        set driver [lindex [lmap term [$up getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-        if {$driver eq ""} {
-          break
-        }
-        set driver [$driver getInst]
-        lassign [$driver getLocation] x y
-        lassign [$load getAvgXY] found load_x load_y
-        set reach [expr {$probe eq $load ? $lift_reach : $inverter_lift_reach}]
-        if {[ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]] > $reach} {
-          continue
-        }
-        set miss [expr {abs([sink_arrival [sta_pin [$driver findITerm X]] slow] - $wanted)}]
-        set fanout [llength [$up getITerms]]
-        if {[dict exists $added [$up getName]]} {
-          incr fanout [dict get $added [$up getName]]
-        }
-        if {$miss < $best_miss && $fanout <= $cts_cluster_size} {
-          set best $up
-          set best_miss $miss
-        }
-      }
-      if {$best ne $net} {
-        lappend lifts $load $best
-        dict incr added [$best getName]
-      }
-    }
-  }
-}
-foreach {load net} $lifts {
-  $load disconnect
-  $load connect $net
-}
-estimate_parasitics -placement
-utl::report "falling-edge sinks lifted: [expr {[llength $lifts] / 2}]"
-
 # The tree's buffers are legalized before the steps below measure them.
 # Unlegalized, the core mean read 0.37 ns later.
 detailed_placement -max_displacement $max_displacement
@@ -438,6 +354,283 @@ proc delay_loads {loads net prefix location target measure} {
   }
   return [list $added $arrival]
 }
+
+estimate_parasitics -placement
+set tree_root [dict create core $core_root_cell link $link_root_cell]
+foreach {pin tree} $sram_clocks {
+  set root_cell [dict get $tree_root $tree]
+  hang_on_tree $pin $root_cell [expr {[register_mean $root_cell slow] - $sram_clock_lead}] $sram_clock_tries
+}
+
+# The input pads pass a falling edge about 0.6 ns slower than a rising one
+# at the slow corner, so the falling-edge registers and the lockup latches
+# trail their tree. Each clock inverter and latch more than
+# inverter_lead_floor behind the tree's mean is moved up its branch to the
+# net that arrives early by that excess, but never above the tree's root.
+# The capture tree's root is a buffer too, and in run R3 an inverter climbed
+# past it onto the mux output, 0.87 ns ahead of the tree's mean.
+# All arrivals of a round are read before any move, and a second round
+# takes what the first left late. Lifting every late register in the same
+# way made the skew worse. The DDR cells' registers hang on the select tree
+# behind the trim and are left alone, and the chain heads are hung apart
+# below. The SRAM clocks and the lifts are judged on the clock wire
+# estimate set above, which came nearer extraction than the platform's.
+set added [dict create]
+for {set lift_round 1} {$lift_round <= $lift_rounds} {incr lift_round} {
+  set lifts {}
+  foreach root_cell [list $core_root_cell $capture_root_cell $link_root_cell] {
+    set target [register_mean $root_cell slow]
+    foreach buffer [tree_buffers $root_cell] {
+      set net [[$buffer findITerm X] getNet]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[[$load getMTerm] getName] eq "GATE_N"} {
+          set probe $load
+        } elseif {[[$inst getMaster] getName] eq $clock_inverter_cell && [[$inst findITerm Y] getNet] ne "NULL"} {
+          foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+              set probe $sink
+            }
+          }
+        } else {
+          continue
+        }
+        set excess [expr {[sink_arrival [sta_pin $probe] slow] - $target}]
+        set name [[$probe getInst] getName]
+        if {$excess < $inverter_lead_floor || [regexp $ddr_half_pattern $name] || [regexp $chain_head_pattern $name]} {
+          continue
+        }
+        set wanted [expr {[sink_arrival [sta_pin [$buffer findITerm X]] slow] - $excess}]
+        set best $net
+        set best_miss $excess
+        set driver $buffer
+        while {[string match sg13g2_buf_* [[$driver getMaster] getName]] && ![regexp {^(core|link)_trunk_} [$driver getName]]
+               && [$driver getName] ne $root_cell} {
+          set up [[$driver findITerm A] getNet]
+          set driver [lindex [lmap term [$up getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+          if {$driver eq ""} {
+            break
+          }
+          set driver [$driver getInst]
+          lassign [$driver getLocation] x y
+          lassign [$load getAvgXY] found load_x load_y
+          set reach [expr {$probe eq $load ? $lift_reach : $inverter_lift_reach}]
+          if {[ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]] > $reach} {
+            continue
+          }
+          set miss [expr {abs([sink_arrival [sta_pin [$driver findITerm X]] slow] - $wanted)}]
+          set fanout [llength [$up getITerms]]
+          if {[dict exists $added [$up getName]]} {
+            incr fanout [dict get $added [$up getName]]
+          }
+          if {$miss < $best_miss && $fanout <= $cts_cluster_size} {
+            set best $up
+            set best_miss $miss
+          }
+        }
+        if {$best ne $net} {
+          lappend lifts $load $best
+          dict incr added [$best getName]
+        }
+      }
+    }
+  }
+  foreach {load net} $lifts {
+    $load disconnect
+    $load connect $net
+  }
+  estimate_parasitics -placement
+  utl::report "falling-edge sinks lifted in round $lift_round: [expr {[llength $lifts] / 2}]"
+}
+
+# Falling-edge sinks of the capture and link trees that the lifts left more
+# than inverter_lead_floor behind their tree's mean share branch buffers of
+# their own, one for each group of them within inverter_reach, placed among
+# them. Each buffer is fed from the net up the group's branch, trunks
+# included, that brings its latest sink nearest the mean, or from an early
+# branch: a buffer beside the tree's root, on the root's input, that counts
+# as part of the tree. Only nets with a free load within
+# inverter_lift_reach are tried, each on the clock wire estimate, with the
+# mean read again after each trial, and the pass below delays the sinks
+# that then lead. On the placement of run R4 the lifts alone left such
+# sinks up to 1.1 ns behind, since every earlier net within reach already
+# drove a full cluster, and a buffer for each group on the root's input
+# moved the trees 0.36 ns later.
+proc driver_of {net} {
+  return [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+}
+proc upstream_nets {net root_cell} {
+  set found {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    if {[[$driver getInst] getName] eq $root_cell} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend found $net
+  }
+  return $found
+}
+proc latest_miss {sinks root_cell} {
+  set target [register_mean $root_cell slow]
+  return [expr {[tcl::mathfunc::max {*}[lmap sink $sinks {sink_arrival [sta_pin $sink] slow}]] - $target}]
+}
+set branch_master [[ord::get_db] findMaster $branch_cell]
+set branches 0
+foreach root_cell [list $capture_root_cell $link_root_cell] {
+  set target [register_mean $root_cell slow]
+  set late {}
+  foreach sink [tree_sinks $root_cell] {
+    set name [[$sink getInst] getName]
+    if {[regexp $ddr_half_pattern $name] || [regexp $chain_head_pattern $name]} {
+      continue
+    }
+    set home [$sink getNet]
+    set driver [driver_of $home]
+    if {[[$sink getMTerm] getName] eq "GATE_N"} {
+      set movable $sink
+    } elseif {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $clock_inverter_cell
+              && [llength [$home getITerms]] == 2} {
+      set movable [[$driver getInst] findITerm A]
+    } else {
+      continue
+    }
+    set time [sink_arrival [sta_pin $sink] slow]
+    if {$time ne "" && $time - $target > $inverter_lead_floor} {
+      lassign [$movable getAvgXY] found x y
+      lappend late [list $sink $movable $x $y]
+    }
+  }
+  # Groups of sinks within inverter_reach of the group's first
+  set groups {}
+  foreach entry [lsort -integer -index 3 $late] {
+    set placed 0
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      set first [lindex $groups $k 0]
+      if {[ord::dbu_to_microns [expr {abs([lindex $entry 2] - [lindex $first 2]) + abs([lindex $entry 3] - [lindex $first 3])}]] <= $inverter_reach} {
+        lset groups $k [concat [lindex $groups $k] [list $entry]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $entry]
+    }
+  }
+  set early ""
+  if {[llength $groups] > 0} {
+    set root [$block findInst $root_cell]
+    set early [odb::dbInst_create $block [$root getMaster] ${root_cell}_early]
+    set early_net [odb::dbNet_create $block ${root_cell}_early_net]
+    $early_net setSigType CLOCK
+    [$early findITerm A] connect [[$root findITerm A] getNet]
+    [$early findITerm X] connect $early_net
+    $early setLocation {*}[$root getLocation]
+    $early setPlacementStatus PLACED
+  }
+  foreach group $groups {
+    set sinks [lmap entry $group {lindex $entry 0}]
+    set homes [lmap entry $group {[lindex $entry 1] getNet}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 3}]] / double([llength $group]))}]
+    set before [latest_miss $sinks $root_cell]
+    set cell [odb::dbInst_create $block $branch_master clock_branch_$branches]
+    set output [odb::dbNet_create $block clock_branch_net_$branches]
+    $output setSigType CLOCK
+    [$cell findITerm X] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    foreach entry $group {
+      [lindex $entry 1] disconnect
+      [lindex $entry 1] connect $output
+    }
+    set best ""
+    set best_score [expr {$before > 0 ? $before : 0}]
+    foreach up [concat [upstream_nets [lindex $homes 0] $root_cell] [list $early_net]] {
+      lassign [[[driver_of $up] getInst] getLocation] up_x up_y
+      if {[llength [$up getITerms]] > $cts_cluster_size
+          || [ord::dbu_to_microns [expr {abs($up_x - $x) + abs($up_y - $y)}]] > $inverter_lift_reach} {
+        continue
+      }
+      [$cell findITerm A] connect $up
+      estimate_parasitics -placement
+      set miss [latest_miss $sinks $root_cell]
+      [$cell findITerm A] disconnect
+      set score [expr {$miss > 0 ? $miss : -0.001 * $miss}]
+      if {$score < $best_score} {
+        set best $up
+        set best_score $score
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      foreach entry $group home $homes {
+        [lindex $entry 1] disconnect
+        [lindex $entry 1] connect $home
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      utl::report [format "%d late sinks at %.0f %.0f, %.3f ns behind: no branch lands nearer" \
+        [llength $group] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $before]
+    } else {
+      [$cell findITerm A] connect $best
+      utl::report [format "%d late sinks at %.0f %.0f, %.3f ns behind: branched from %s, latest %.3f ns from the mean" \
+        [llength $group] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $before [$best getName] $best_miss]
+      incr branches
+    }
+  }
+  if {$early ne "" && [llength [$early_net getITerms]] == 1} {
+    odb::dbInst_destroy $early
+    odb::dbNet_destroy $early_net
+  }
+}
+estimate_parasitics -placement
+utl::report "late sink branches: $branches"
+
+# Sinks of the capture and link trees that still lead the tree's mean by
+# more than inverter_lead_floor get delay cells in front of them, one chain
+# for the sinks of a net. In run R3 the reset synchronizer of the link
+# domain sat on a trunk buffer 0.5 ns ahead of its tree, and seven
+# falling-edge registers of the capture tree ended 0.3 to 0.4 ns ahead.
+proc latest_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {sink_arrival [sta_pin $pin] slow}]]
+}
+set trimmed 0
+foreach root_cell [list $capture_root_cell $link_root_cell] {
+  set target [register_mean $root_cell slow]
+  set early [dict create]
+  foreach pin [tree_sinks $root_cell] {
+    set inst [$pin getInst]
+    set name [$inst getName]
+    if {[$inst isBlock] || [[$pin getMTerm] getName] eq "S" || [regexp $ddr_half_pattern $name]
+        || [regexp $chain_head_pattern $name] || [string match $select_trim_pattern $name]} {
+      continue
+    }
+    set time [sink_arrival [sta_pin $pin] slow]
+    if {$time ne "" && $time < $target - $inverter_lead_floor} {
+      dict lappend early [$pin getNet] $pin
+    }
+  }
+  dict for {net pins} $early {
+    set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+    set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+                       [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    lassign [delay_loads $pins $net clock_trim_$trimmed $location $target [list latest_arrival $pins]] cells arrival
+    utl::report [format "%s: %d sinks on %d delay cells, %.3f ns against %.3f" \
+      [$net getName] [llength $pins] $cells $arrival $target]
+    incr trimmed
+  }
+}
+detailed_placement -max_displacement $max_displacement
+global_connect
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Chain heads

@@ -174,7 +174,7 @@ set fixed_cell_pattern   {\.u_delay\.|\.u_ddr\.u_xor$|u_clock_ddr\.u_mux$|\.u_(c
 set clock_inverter_cell  sg13g2_inv_4
 set inverter_reach       100.0
 set inverter_lead_floor  0.15
-set sram_clock_lead      0.30
+set sram_clock_lead      0.20
 set sram_clock_reach     1200.0
 set sram_clock_tries     10
 
@@ -183,6 +183,11 @@ set sram_clock_tries     10
 # may reach further.
 set lift_reach           200.0
 set inverter_lift_reach  1000.0
+set lift_rounds          2
+
+# A falling-edge sink that no lift brings near its tree's mean gets a
+# branch buffer of its own.
+set branch_cell          sg13g2_buf_4
 
 # Chain heads hang on the core trunk in groups, behind delay cells, which
 # are tried largest first.

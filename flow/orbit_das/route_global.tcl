@@ -59,6 +59,35 @@ foreach lane [$block getInsts] {
 }
 utl::report "lane diodes $diodes"
 
+# The buffer macros' abstract has no antenna figures either. In run R3 the
+# kit's antenna deck, with only diode cells counted as protection, found a
+# cumulative ratio of 252 on one of their inputs. A diode goes beside each
+# of their input pins that a cell other than a tie cell drives.
+set diodes 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram} {
+    continue
+  }
+  set top [[$macro getBBox] yMax]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$pin getSigType] ne "SIGNAL" || ![$pin isInputSignal]} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      place_diode $net [[$pin getBBox] xMin] [expr {$top + [ord::microns_to_dbu $lane_halo]}] buffer_diode_$diodes
+      incr diodes
+    }
+  }
+}
+utl::report "buffer macro diodes $diodes"
+
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect

@@ -136,9 +136,16 @@ proc save_stage {name} {
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
-# Sinks below a root cell, found through the tree's buffers and inverters
+# Sinks below a root cell, found through the tree's buffers and inverters.
+# The early branch that the clock stage may hang beside the root, on the
+# root's input, belongs to the tree.
 proc tree_sinks {root_cell} {
-  set nets [list [[[[ord::get_db_block] findInst $root_cell] findITerm X] getNet]]
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst $root_cell] findITerm X] getNet]]
+  set early [$block findInst ${root_cell}_early]
+  if {$early ne "NULL"} {
+    lappend nets [[$early findITerm X] getNet]
+  }
   set sinks {}
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
