@@ -489,6 +489,18 @@ and hold slacks of +2.064, +0.886 and +0.142 ns (section 8.9).
 The capture registers and the link registers other than the DDR cells'
 stay within 0.4 ns of their domain's mean clock arrival.
 
+Because of the same input pad, the falling-edge capture registers and the
+lockup latches of the capture and link trees trail their trees by up to
+1.1 ns once the tree is built. The clock stage lifts each of them up its
+branch; those that no lift can bring within 0.15 ns of the tree's mean,
+since every earlier net within reach already drives a full cluster of
+eight, share a branch buffer of their own, fed from a net further up the
+branch or from an early branch: a buffer beside the tree's root, on the
+root's input, which counts as part of the tree. Sinks that then lead the
+mean by more than 0.15 ns get delay cells, which count against the
+hold-buffer budget. The buffer macros' clock pins hang 0.2 ns ahead of the
+mean of their tree's registers at the slow corner.
+
 10. Scan
 ========
 
@@ -508,7 +520,13 @@ cluster, with the clusters ordered by clock arrival.
 Lanes carry their grid on Metal5 and TopMetal1, with Metal5 straps crossing
 the SRAMs' Metal4 supply pins, and route signals on Metal1 to Metal5. The
 top routes signals up to TopMetal1 and carries its grid on TopMetal2,
-joining each lane's TopMetal1 pins. The static IR-drop limit of 3% per rail
+joining each lane's TopMetal1 pins. The top's TopMetal2 straps, 10 um
+wide, run in pairs, VDD 10 um below VSS, at a pitch of a tenth of the lane
+pitch (76.90 um), with one pair centred in each 40 um channel between
+lanes. No strap then straddles a lane edge, and each channel's rails find
+both supplies on TopMetal2, so that the grid generator adds no narrowed
+stripe of its own there, which in run R3 broke the TopMetal2 spacing to a
+wide line (TM2.bR). The static IR-drop limit of 3% per rail
 is shared out between the levels, since their drops add: 1.0% inside a lane
 and 2.0% from the pads to the lane pins.
 

@@ -42,6 +42,11 @@ R2     orbit_das   routed      -0.903    -5.972    -2.438 shift  0         0    
 R3     orbit_das   routed      +0.032    0         +0.087 shift  0         0      413,386   on the fixed lane (L2); every
                                                                                             timing item met in both modes;
                                                                                             hold cells 2.54%; area at placement
+R4     orbit_das   routed      +0.016    0         +0.093 fast   0         0      452,081   SIGNOFF PASS; TopMetal2 straps in
+                                                                                            pairs, DRC clean; hold cells 2.39%;
+                                                                                            core skew 0.807 ns, capture 1.052,
+                                                                                            link 1.125 (targets 0.8 and 0.5);
+                                                                                            area at sign-off
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records
@@ -50,4 +55,4 @@ R3     orbit_das   routed      +0.032    0         +0.087 shift  0         0    
 Each run that decided something has a short record in this folder, named
 after its level and stage. The pictures ``das_lane_place.png`` and
 ``orbit_das_place.png`` show runs P1 and T1, and ``das_lane_final.png`` and
-``orbit_das_final.png`` runs L2 and R3.
+``orbit_das_final.png`` runs L2 and R4.

@@ -9,7 +9,7 @@ polarization and unwrap its phase. The chip top (`orbit_das`) merges the
 lanes back into gate order and sends the differential phase across a
 programmable gauge on a DDR link, one 16-bit word per gate.
 
-<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R3"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
+<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R4"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
 
 The design is specified in `doc/specification.rst` and its ports and
 registers in `doc/interface.rst`. The plan review is in
@@ -17,38 +17,33 @@ registers in `doc/interface.rst`. The plan review is in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 82f6b80, with
-two later changes to the link output cells that the chip's sign-off called
-for (specification, section 12).
+Both levels are **signed off**: the machine's `signoff` command gives
+SIGNOFF PASS in a whole run, DRC and LVS included, for the lane `das_lane`
+(run L2) and for the chip `orbit_das` (run R4, commit 4d62979). The RTL is
+frozen at commit 82f6b80, with two later changes to the link output cells
+that the chip's sign-off called for (specification, section 12).
 
-- The lane `das_lane` has **SIGNOFF PASS** in a whole sign-off run, DRC and
-  LVS included, in the outline fixed at freeze (1,620 x 729.04 um, run L2,
-  `runs/das_lane_signoff_l2.txt`).
-- The chip `orbit_das` (run R3, die 2,908 x 4,244.94 um) passes every
-  timing item of its whole sign-off run in both modes at the slow, typical
-  and fast corners, and its LVS, routing, clock, crossing, structure,
-  equivalence, gate-level simulation, power and IR checks
-  (`runs/orbit_das_signoff_r3.txt`). DRC finds one marker (TM2.bR, two
-  TopMetal2 supply stripes 4.53 um apart where 5.0 um is required), listed
-  in `signoff/pending`. The run's verdict is SIGNOFF FAIL: besides that
-  marker, six items fail only because the pending rows it started with no
-  longer matched a miss. Those rows are removed, and the verdict of a new
-  whole run is not yet known.
-- Open against the targets: the DRC marker, and the ADC capture and link
-  trees miss the 0.5 ns skew limit at the slow and typical corners (1.058
-  and 1.127 ns at slow).
-- Flat timing across both levels (the sign-off netlists and SPEFs of L2 and
-  R3, both modes, three corners) passes: setup +0.032 ns and hold +0.087 ns
-  at worst.
+- `das_lane`: outline fixed at freeze (1,620 x 729.04 um), run L2,
+  `runs/das_lane_signoff_l2.txt`.
+- `orbit_das`: die 2,908 x 4,244.94 um, run R4, `runs/orbit_das_signoff_r4.txt`
+  and `runs/top_route_r4.rst`. R4 mended the TopMetal2 grid whose narrowed
+  channel stripe had left one TM2.bR marker in R3; `signoff/pending` is
+  empty.
+- Open against the project's own clock-tree targets (not sign-off items,
+  whose clock checks pass): in R4 the core tree's chip-wide skew is
+  0.807 ns against 0.8 ns, and the ADC capture and link trees miss their
+  0.5 ns skew at the slow and typical corners (1.052 and 1.125 ns at
+  slow). The clock stage of commit 4a3d3b2 takes them on; its run (R5) is
+  not in this table.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1 |
-| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1 |
-| Dropped samples | 0 | 0 | chip bench workload, ac35fb1 |
+| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1; R4 sign-off, 4d62979 |
+| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1; R4 sign-off, 4d62979 |
+| Dropped samples | 0 | 0 | chip bench workload, ac35fb1; R4 sign-off, 4d62979 |
 | Lane latency | at most 40 cycles | 34 | L2 sign-off, 02a6084 |
 | Lane gate interval | at most 8 cycles | 8 | L2 sign-off, 02a6084 |
 | Lane size | about 17,000 cells | 15,809 synthesized, 20,481 placed and routed | L2, 02a6084 |
@@ -62,22 +57,21 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 | Lane DRC and LVS | clean | clean | L2, 02a6084 |
 | Lane utilization at freeze | 52% | 52.0% of the row area at placement | F1 and L2, 02a6084 |
 | Channels between lanes | at most 40 um | 39.98 um | T1, 433b728 |
-| Top setup, slow, 5% OCV | met in func and shift | +0.032 ns func (link_data[0]), +5.709 ns shift | R3 sign-off, 5b66a4c |
-| Top hold, func | met at every corner | slow +0.301, typical +0.171, fast +0.093 ns | R3 sign-off, 5b66a4c |
-| Top hold, shift | met at every corner | slow +0.283, typical +0.160, fast +0.087 ns | R3 sign-off, 5b66a4c |
-| Link output window | 1.0 to 6.0 ns after each edge | setup +0.032 slow, hold +0.233 fast | R3 sign-off, 5b66a4c |
-| Top hold buffers | at most 10% of cell area | 2.54%, every delay cell counted | R3, 5b66a4c |
-| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.004 ns, 0.765 ns at slow | R3, 79ba72f |
-| ADC and link clock insertion | at most 3.5 ns | 2.773 and 3.382 ns at slow | R3, 79ba72f |
-| ADC and link clock skew | at most 0.5 ns | **1.058 and 1.127 ns at slow, open** | R3, 79ba72f |
-| Top IR drop | at most 2.0% | 1.038% VDD, 0.661% VSS | R3 sign-off, 5b66a4c |
-| Top LVS | clean | clean (lane checked in its own run) | R3 sign-off, 5b66a4c |
-| Top DRC | clean | **1 marker (TM2.bR), open**; density clean | R3 sign-off, 5b66a4c |
+| Top setup, slow, 5% OCV | met in func and shift | +0.016 ns func (link_data[0]), +5.708 ns shift | R4 sign-off, 4d62979 |
+| Top hold, func | met at every corner | slow +0.318, typical +0.178, fast +0.093 ns | R4 sign-off, 4d62979 |
+| Top hold, shift | met at every corner | slow +0.318, typical +0.178, fast +0.093 ns | R4 sign-off, 4d62979 |
+| Link output window | 1.0 to 6.0 ns after each edge | setup +0.016 slow, hold +0.222 fast | R4 sign-off, 4d62979 |
+| Top hold buffers | at most 10% of cell area | 2.39%, every delay cell counted | R4, 4d62979 |
+| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.026 ns; **0.807 ns at slow, open** | R4, 4d62979 |
+| ADC and link clock insertion | at most 3.5 ns | 2.771 and 3.380 ns at slow | R4, 4d62979 |
+| ADC and link clock skew | at most 0.5 ns | **1.052 and 1.125 ns at slow, open** | R4, 4d62979 |
+| Top IR drop | at most 2.0% | 1.126% VDD, 0.667% VSS | R4 sign-off, 4d62979 |
+| Top LVS | clean | clean (lane checked in its own run) | R4 sign-off, 4d62979 |
+| Top DRC | clean | clean, density included | R4 sign-off, 4d62979 |
 | Flat timing across both levels | met | setup +0.032 ns func slow, hold +0.093 func fast, +0.087 shift fast | R3 and L2, 1f37add |
 
-The R3 layout was built with the flow of 79ba72f through finishing and
-with that of 5b66a4c for the hold ECO, the open-net check and the GDS
-(`runs/top_route_r3.rst`).
+Sign-off verdicts and figures: `runs/signoff.csv` (written by the recorded
+runs of L2 and R4).
 
 ## Layout of the repository
 
