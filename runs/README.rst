@@ -47,6 +47,9 @@ R4     orbit_das   routed      +0.016    0         +0.093 fast   0         0    
                                                                                             core skew 0.807 ns, capture 1.052,
                                                                                             link 1.125 (targets 0.8 and 0.5);
                                                                                             area at sign-off
+R5     orbit_das   finished    --        --        --            0         0      --        clock stage of 4a3d3b2: capture skew
+                                                                                            0.260 ns, link 0.337, core 0.835;
+                                                                                            stopped at the ECO (missing folder)
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records

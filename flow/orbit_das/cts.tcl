@@ -222,8 +222,10 @@ set minutes(tree) [expr {([clock seconds] - $start) / 60.0}]
 # at the slow corner. The macro's input hold of 0.7 to 1.0 ns at that corner
 # takes the lead as margin. In run R4, hung for a lead of 0.30 ns, the
 # buffer macros' clock pins arrived 0.26 ns (core) and 0.48 ns (link) ahead
-# of their trees' means once extracted, the earliest sinks of both trees,
-# so the lead is now 0.20 ns.
+# of their trees' means once extracted, the earliest sinks of both trees.
+# In run R5, hung for 0.20 ns, the earliest came 0.29 ns (core) and 0.30 ns
+# (link) ahead, 0.09 ns more than this stage's estimate, so the lead asked
+# here is now 0.10 ns.
 proc tree_buffers {root_cell} {
   set found {}
   set nets [list [[[$::block findInst $root_cell] findITerm X] getNet]]
@@ -360,6 +362,28 @@ set tree_root [dict create core $core_root_cell link $link_root_cell]
 foreach {pin tree} $sram_clocks {
   set root_cell [dict get $tree_root $tree]
   hang_on_tree $pin $root_cell [expr {[register_mean $root_cell slow] - $sram_clock_lead}] $sram_clock_tries
+}
+
+# The tree's buffers come in steps of 0.1 to 0.2 ns, and in run R5 one
+# buffer macro clock pin landed 0.11 ns ahead of its target here. A pin that
+# leads its target by more than sram_clock_tolerance gets delay cells in
+# front of it.
+proc sram_arrival {pin} {
+  return [sink_arrival [sta_pin $pin] slow]
+}
+set sram_trims 0
+foreach {pin tree} $sram_clocks {
+  set root_cell [dict get $tree_root $tree]
+  set target [expr {[register_mean $root_cell slow] - $sram_clock_lead}]
+  set arrival [sram_arrival $pin]
+  if {$arrival < $target - $sram_clock_tolerance} {
+    lassign [$pin getAvgXY] found x y
+    lassign [delay_loads [list $pin] [$pin getNet] sram_clock_trim_$sram_trims \
+               [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $target [list sram_arrival $pin]] cells reached
+    utl::report [format "%s/%s: %.3f ns, %d delay cells, %.3f ns against %.3f" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $cells $reached $target]
+    incr sram_trims
+  }
 }
 
 # The input pads pass a falling edge about 0.6 ns slower than a rising one

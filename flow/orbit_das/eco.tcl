@@ -138,6 +138,7 @@ filler_placement $fill_cells
 check_placement -verbose
 check_supplies
 
+file mkdir $build/objects
 file copy -force $build/6_final.odb $build/objects/6_final_before_eco.odb
 save_stage 6_final
 write_def $build/6_final.def

@@ -174,7 +174,8 @@ set fixed_cell_pattern   {\.u_delay\.|\.u_ddr\.u_xor$|u_clock_ddr\.u_mux$|\.u_(c
 set clock_inverter_cell  sg13g2_inv_4
 set inverter_reach       100.0
 set inverter_lead_floor  0.15
-set sram_clock_lead      0.20
+set sram_clock_lead      0.10
+set sram_clock_tolerance 0.05
 set sram_clock_reach     1200.0
 set sram_clock_tries     10
 

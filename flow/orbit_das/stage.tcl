@@ -154,6 +154,10 @@ proc tree_sinks {root_cell} {
         continue
       }
       set inst [$pin getInst]
+      # A diode on a clock net is no sink.
+      if {[[$inst getMaster] getName] eq $::antenna_cell} {
+        continue
+      }
       set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
       if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
         # The tree builder's dummy loads drive nothing.
