@@ -1,5 +1,5 @@
 # ===========================================================================
-# rules.mk   Scan, four-state and flat timing check targets
+# rules.mk   Scan, four-state, flat timing and antenna check targets
 # ===========================================================================
 
 CHECK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -11,11 +11,12 @@ CHECK_CORNERS := slow typ fast
 # The newest netlist of each level is taken unless one is named.
 CHECK_LANE_NETLIST ?= $(firstword $(wildcard $(CHECK_ROOT)/build/das_lane/6_final.v) $(CHECK_ROOT)/build/das_lane/4_place.v)
 CHECK_TOP_NETLIST  ?= $(firstword $(wildcard $(CHECK_ROOT)/build/orbit_das/6_final.v) $(CHECK_ROOT)/build/orbit_das/1_synth.v)
+CHECK_TOP_GDS      ?= $(CHECK_ROOT)/build/orbit_das/6_final.gds
 
 CHECK_FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-$(mode)-$(corner)))
 
 .PHONY: check-scan-lane check-scan-top check-four-state check-four-state-lane check-four-state-top
-.PHONY: check-flat-timing $(CHECK_FLAT_RUNS)
+.PHONY: check-flat-timing $(CHECK_FLAT_RUNS) check-antenna-top
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -62,3 +63,11 @@ $(CHECK_FLAT_RUNS): check-flat-%:
 	    status=$$?; \
 	    grep -E '^(FIGURE|NOTE|ERROR|CHECK)' $(CHECK_BUILD)/flat_timing/$*.log; \
 	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECK_BUILD)/flat_timing/$*.log
+
+# ---------------------------------------------------------------------------
+# Antennas with diode cells as the only protection
+# ---------------------------------------------------------------------------
+# The chip's GDS holds the lanes', so one run covers both levels.
+check-antenna-top:
+	python3 $(CHECK_ROOT)/scripts/antenna_strict.py $(CHECK_TOP_GDS) orbit_das \
+	    --work $(CHECK_BUILD)/antenna_strict

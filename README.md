@@ -33,8 +33,17 @@ that the chip's sign-off called for (specification, section 12).
   whose clock checks pass): in R4 the core tree's chip-wide skew is
   0.807 ns against 0.8 ns, and the ADC capture and link trees miss their
   0.5 ns skew at the slow and typical corners (1.052 and 1.125 ns at
-  slow). The clock stage of commit 4a3d3b2 takes them on; its run (R5) is
-  not in this table.
+  slow). The clock stage of commit 4a3d3b2 takes them on (run R5,
+  `runs/top_finish_r5.rst`: capture 0.260 and link 0.337 ns, core 0.835 ns,
+  at the finish stage; not signed off).
+- Open against the project's antenna check (`make check-antenna-top`, the
+  kit's antenna deck with diode cells as the only protection, which
+  sign-off does not run): on the GDS of R4 it finds one input of a buffer
+  macro at a cumulative ratio of 252, over the check's allowance of 220
+  against the deck's 200, since the macro's LEF carries no gate area. The
+  receiver gates inside three input pad cells read 203 to 206 and are
+  listed as notes. Commit 4a3d3b2 puts a diode beside every driven macro
+  input; no GDS with them has been checked yet.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
@@ -68,7 +77,8 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 | Top IR drop | at most 2.0% | 1.126% VDD, 0.667% VSS | R4 sign-off, 4d62979 |
 | Top LVS | clean | clean (lane checked in its own run) | R4 sign-off, 4d62979 |
 | Top DRC | clean | clean, density included | R4 sign-off, 4d62979 |
-| Flat timing across both levels | met | setup +0.032 ns func slow, hold +0.093 func fast, +0.087 shift fast | R3 and L2, 1f37add |
+| Flat timing across both levels | met | setup +0.016 ns func slow, hold +0.093 ns func and shift fast | R4 and L2, 1bfb250 |
+| Antenna ratio, diode cells only (project check) | at most 220 | **252 on a buffer macro input, open** | R4, 1bfb250 |
 
 Sign-off verdicts and figures: `runs/signoff.csv` (written by the recorded
 runs of L2 and R4).
@@ -103,6 +113,7 @@ make cases              # regenerate tests/cases from the model
 make lane-place         # lane flow through placement
 make top-place          # chip flow through placement
 make check-scan-lane check-four-state
+make check-antenna-top  # antenna ratios of the chip's GDS, diode cells as the only protection
 make signoff            # every level to GDS and the whole sign-off, lane first
 ```
 
