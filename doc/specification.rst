@@ -498,8 +498,11 @@ eight, share a branch buffer of their own, fed from a net further up the
 branch or from an early branch: a buffer beside the tree's root, on the
 root's input, which counts as part of the tree. Sinks that then lead the
 mean by more than 0.15 ns get delay cells, which count against the
-hold-buffer budget. The buffer macros' clock pins hang 0.2 ns ahead of the
-mean of their tree's registers at the slow corner.
+hold-buffer budget. The clock stage hangs the buffer macros' clock pins
+0.10 ns ahead of the mean of their tree's registers at the slow corner, on
+its own estimate, and delays a pin that it finds more than 0.05 ns early.
+In run R5 extraction put these pins up to 0.09 ns earlier than that
+estimate.
 
 10. Scan
 ========

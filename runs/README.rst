@@ -50,6 +50,10 @@ R4     orbit_das   routed      +0.016    0         +0.093 fast   0         0    
 R5     orbit_das   finished    --        --        --            0         0      --        clock stage of 4a3d3b2: capture skew
                                                                                             0.260 ns, link 0.337, core 0.835;
                                                                                             stopped at the ECO (missing folder)
+R6     orbit_das   routed      +0.017    0         +0.091 fast   0         0      454,587   SIGNOFF PASS; capture skew 0.267 ns,
+                                                                                            link 0.230, core 0.903; hold cells
+                                                                                            2.78%; strict antenna check passes;
+                                                                                            area at sign-off
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records
@@ -58,4 +62,4 @@ R5     orbit_das   finished    --        --        --            0         0    
 Each run that decided something has a short record in this folder, named
 after its level and stage. The pictures ``das_lane_place.png`` and
 ``orbit_das_place.png`` show runs P1 and T1, and ``das_lane_final.png`` and
-``orbit_das_final.png`` runs L2 and R4.
+``orbit_das_final.png`` runs L2 and R6.

@@ -9,7 +9,7 @@ polarization and unwrap its phase. The chip top (`orbit_das`) merges the
 lanes back into gate order and sends the differential phase across a
 programmable gauge on a DDR link, one 16-bit word per gate.
 
-<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R4"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
+<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R6"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
 
 The design is specified in `doc/specification.rst` and its ports and
 registers in `doc/interface.rst`. The plan review is in
@@ -19,40 +19,38 @@ registers in `doc/interface.rst`. The plan review is in
 
 Both levels are **signed off**: the machine's `signoff` command gives
 SIGNOFF PASS in a whole run, DRC and LVS included, for the lane `das_lane`
-(run L2) and for the chip `orbit_das` (run R4, commit 4d62979). The RTL is
-frozen at commit 82f6b80, with two later changes to the link output cells
-that the chip's sign-off called for (specification, section 12).
+(run L2) and for the chip `orbit_das` (run R6, flow of commit 61ce822;
+run R4 of commit 4d62979 passed too). `signoff/pending` is empty. The RTL
+is frozen at commit 82f6b80, with two later changes to the link output
+cells that the chip's sign-off called for (specification, section 12).
 
 - `das_lane`: outline fixed at freeze (1,620 x 729.04 um), run L2,
   `runs/das_lane_signoff_l2.txt`.
-- `orbit_das`: die 2,908 x 4,244.94 um, run R4, `runs/orbit_das_signoff_r4.txt`
-  and `runs/top_route_r4.rst`. R4 mended the TopMetal2 grid whose narrowed
-  channel stripe had left one TM2.bR marker in R3; `signoff/pending` is
-  empty.
-- Open against the project's own clock-tree targets (not sign-off items,
-  whose clock checks pass): in R4 the core tree's chip-wide skew is
-  0.807 ns against 0.8 ns, and the ADC capture and link trees miss their
-  0.5 ns skew at the slow and typical corners (1.052 and 1.125 ns at
-  slow). The clock stage of commit 4a3d3b2 takes them on (run R5,
-  `runs/top_finish_r5.rst`: capture 0.260 and link 0.337 ns, core 0.835 ns,
-  at the finish stage; not signed off).
-- Open against the project's antenna check (`make check-antenna-top`, the
-  kit's antenna deck with diode cells as the only protection, which
-  sign-off does not run): on the GDS of R4 it finds one input of a buffer
-  macro at a cumulative ratio of 252, over the check's allowance of 220
-  against the deck's 200, since the macro's LEF carries no gate area. The
-  receiver gates inside three input pad cells read 203 to 206 and are
-  listed as notes. Commit 4a3d3b2 puts a diode beside every driven macro
-  input; no GDS with them has been checked yet.
+- `orbit_das`: die 2,908 x 4,244.94 um, run R6, `runs/orbit_das_signoff_r6.txt`
+  and `runs/top_route_r6.rst`.
+- Open against the project's own targets (not sign-off items; sign-off's
+  clock checks pass): the core clock tree's chip-wide skew is 0.903 ns at
+  the slow corner against 0.8 ns (0.679 typical, 0.563 fast), set by the
+  lane 0 clock net, which the router ran 1,485 um on Metal2 and Metal3,
+  and by a buffer macro's write clock 0.31 ns ahead of the core mean
+  (`runs/top_route_r6.rst`, section 3). R4 had 0.807 ns.
+- Closed in R6: the ADC capture and link trees (skew 0.267 and 0.230 ns
+  at slow, 1.052 and 1.125 ns in R4) and the project's strict antenna
+  check (`make check-antenna-top`, the kit's antenna deck with diode cells
+  as the only protection, which sign-off does not run), which had found a
+  buffer macro input at a cumulative ratio of 252 in R3 and R4. Three
+  receiver gates inside input pad cells read 203 to 206, under the check's
+  allowance of 220 against the deck's 200, and are listed as notes.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1; R4 sign-off, 4d62979 |
-| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1; R4 sign-off, 4d62979 |
-| Dropped samples | 0 | 0 | chip bench workload, ac35fb1; R4 sign-off, 4d62979 |
+| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1; R6 sign-off, 61ce822 |
+| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1; R6 sign-off, 61ce822 |
+| Dropped samples | 0 | 0 | chip bench workload, ac35fb1; R6 sign-off, 61ce822 |
+| RTL coverage, lines and branches | at least 90% | 98.98% lines, 97.55% branches | R6 sign-off, 61ce822 |
 | Lane latency | at most 40 cycles | 34 | L2 sign-off, 02a6084 |
 | Lane gate interval | at most 8 cycles | 8 | L2 sign-off, 02a6084 |
 | Lane size | about 17,000 cells | 15,809 synthesized, 20,481 placed and routed | L2, 02a6084 |
@@ -66,22 +64,22 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 | Lane DRC and LVS | clean | clean | L2, 02a6084 |
 | Lane utilization at freeze | 52% | 52.0% of the row area at placement | F1 and L2, 02a6084 |
 | Channels between lanes | at most 40 um | 39.98 um | T1, 433b728 |
-| Top setup, slow, 5% OCV | met in func and shift | +0.016 ns func (link_data[0]), +5.708 ns shift | R4 sign-off, 4d62979 |
-| Top hold, func | met at every corner | slow +0.318, typical +0.178, fast +0.093 ns | R4 sign-off, 4d62979 |
-| Top hold, shift | met at every corner | slow +0.318, typical +0.178, fast +0.093 ns | R4 sign-off, 4d62979 |
-| Link output window | 1.0 to 6.0 ns after each edge | setup +0.016 slow, hold +0.222 fast | R4 sign-off, 4d62979 |
-| Top hold buffers | at most 10% of cell area | 2.39%, every delay cell counted | R4, 4d62979 |
-| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.026 ns; **0.807 ns at slow, open** | R4, 4d62979 |
-| ADC and link clock insertion | at most 3.5 ns | 2.771 and 3.380 ns at slow | R4, 4d62979 |
-| ADC and link clock skew | at most 0.5 ns | **1.052 and 1.125 ns at slow, open** | R4, 4d62979 |
-| Top IR drop | at most 2.0% | 1.126% VDD, 0.667% VSS | R4 sign-off, 4d62979 |
-| Top LVS | clean | clean (lane checked in its own run) | R4 sign-off, 4d62979 |
-| Top DRC | clean | clean, density included | R4 sign-off, 4d62979 |
-| Flat timing across both levels | met | setup +0.016 ns func slow, hold +0.093 ns func and shift fast | R4 and L2, 1bfb250 |
-| Antenna ratio, diode cells only (project check) | at most 220 | **252 on a buffer macro input, open** | R4, 1bfb250 |
+| Top setup, slow, 5% OCV | met in func and shift | +0.017 ns func (link_data[0]), +5.709 ns shift | R6 sign-off, 61ce822 |
+| Top hold, func | met at every corner | slow +0.301, typical +0.169, fast +0.091 ns | R6 sign-off, 61ce822 |
+| Top hold, shift | met at every corner | slow +0.301, typical +0.169, fast +0.091 ns | R6 sign-off, 61ce822 |
+| Link output window | 1.0 to 6.0 ns after each edge | setup +0.017 slow, hold +0.217 fast | R6 sign-off, 61ce822 |
+| Top hold buffers | at most 10% of cell area | 2.78%, every delay cell counted | R6, 61ce822 |
+| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.109 ns; **0.903 ns at slow, open** (0.679 typical, 0.563 fast) | R6, 61ce822 |
+| ADC and link clock insertion | at most 3.5 ns | 2.215 and 2.933 ns at slow | R6, 61ce822 |
+| ADC and link clock skew | at most 0.5 ns | 0.267 and 0.230 ns at slow | R6, 61ce822 |
+| Top IR drop | at most 2.0% | 1.141% VDD, 0.673% VSS | R6 sign-off, 61ce822 |
+| Top LVS | clean | clean (lane checked in its own run) | R6 sign-off, 61ce822 |
+| Top DRC | clean | clean, density included | R6 sign-off, 61ce822 |
+| Flat timing across both levels | met | setup +0.017 ns func slow; hold +0.246 slow, +0.161 typical, +0.083 fast in both modes | R6 and L2, 61ce822 |
+| Antenna ratio, diode cells only (project check) | at most 220 | 206.1 (inside an input pad cell) | R6, 61ce822 |
 
 Sign-off verdicts and figures: `runs/signoff.csv` (written by the recorded
-runs of L2 and R4).
+runs of L2 and R6).
 
 ## Layout of the repository
 
