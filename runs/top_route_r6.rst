@@ -82,8 +82,9 @@ stage's estimate had it 0.10 ns ahead.
 Flat timing across both levels (``make check-flat-timing`` on the sign-off
 netlists and SPEFs of L2 and R6) passes all six sessions: setup +0.017 ns
 (func, slow) and hold +0.246, +0.161 and +0.083 ns at slow, typical and
-fast in both modes, 7 to 8 ps below sign-off's block-level hold, since
-the lane's inside is timed flat. The project's other checks on R6 pass: ``make check-scan-top`` flushes all eight
+fast in both modes. Hold reads 55, 8 and 8 ps below the chip's sign-off
+there, since the lanes' inside is timed flat too (the lane's own
+sign-off, L2, read +0.272 ns at slow). The project's other checks on R6 pass: ``make check-scan-top`` flushes all eight
 chains (9,807 flops, 1,483 shift cycles), ``make check-four-state-top``
 leaves no watched output unknown (37 core cycles to settle), and
 ``make check-antenna-top`` finds no ratio over its allowance: the worst,
