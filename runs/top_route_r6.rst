@@ -91,6 +91,36 @@ leaves no watched output unknown (37 core cycles to settle), and
 206.1, is a receiver gate inside an input pad cell, and the buffer macro
 input at 252 in R3 and R4 now has its diode.
 
+The worst path of each slack item of the sign-off run, by mode and corner
+(excerpt of its report):
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C               1.1624 ns, u_gate_distributor.ready_seen[3]$_DFF_PN0_/Q to u_gate_distributor.pulse_gates[2]$_DFFE_PN0P_/D
+   output_setup/func/slow_1p08V_125C        0.01728 ns, u_link_framer.g_pin[0].u_ddr.fall_state$_DFF_NN0_/Q to link_data[0]
+   hold/func/slow_1p08V_125C                0.3014 ns, u_reorder_merge.g_queue[1].entry[4][1]$_DFFE_PP_/Q to u_reorder_merge.g_queue[1].entry[6][1]$_DFFE_PP_/SCD
+   output_hold/func/slow_1p08V_125C         1.9993 ns, u_link_framer.g_pin[2].u_ddr.fall_state$_DFF_NN0_/Q to link_data[2]
+   setup/func/typ_1p20V_25C                 2.6164 ns, adc_data[1] to u_adc_capture.y_rise[1]$_DFF_P_/D
+   output_setup/func/typ_1p20V_25C          2.0001 ns, u_link_framer.g_pin[0].u_ddr.fall_state$_DFF_NN0_/Q to link_data[0]
+   hold/func/typ_1p20V_25C                  0.16918 ns, u_reorder_merge.g_queue[1].entry[4][1]$_DFFE_PP_/Q to u_reorder_merge.g_queue[1].entry[6][1]$_DFFE_PP_/SCD
+   output_hold/func/typ_1p20V_25C           0.88615 ns, u_link_framer.g_pin[2].u_ddr.fall_state$_DFF_NN0_/Q to link_data[2]
+   setup/func/fast_1p32V_m40C               3.0027 ns, scan_in[7] to u_scan_ends.chain_head[7]$_DFF_N_/D
+   output_setup/func/fast_1p32V_m40C        3.0315 ns, u_link_framer.g_pin[1].u_ddr.rise_state$_DFF_PN0_/Q to link_data[1]
+   hold/func/fast_1p32V_m40C                0.090555 ns, u_reorder_merge.g_queue[1].entry[4][1]$_DFFE_PP_/Q to u_reorder_merge.g_queue[1].entry[6][1]$_DFFE_PP_/SCD
+   output_hold/func/fast_1p32V_m40C         0.21694 ns, u_link_framer.g_pin[8].u_ddr.rise_state$_DFF_PN0_/Q to link_frame
+   setup/shift/slow_1p08V_125C              5.7085 ns, scan_in[7] to u_scan_ends.chain_head[7]$_DFF_N_/D
+   output_setup/shift/slow_1p08V_125C       11.228 ns, u_scan_ends.scan_out[7]$_DFF_P_/Q to scan_out[7]
+   hold/shift/slow_1p08V_125C               0.30148 ns, u_reorder_merge.g_queue[1].entry[4][1]$_DFFE_PP_/Q to u_reorder_merge.g_queue[1].entry[6][1]$_DFFE_PP_/SCD
+   output_hold/shift/slow_1p08V_125C        8.3986 ns, u_scan_ends.scan_out[2]$_DFF_P_/Q to scan_out[2]
+   setup/shift/typ_1p20V_25C                4.6438 ns, scan_in[7] to u_scan_ends.chain_head[7]$_DFF_N_/D
+   output_setup/shift/typ_1p20V_25C         15.657 ns, u_scan_ends.scan_out[7]$_DFF_P_/Q to scan_out[7]
+   hold/shift/typ_1p20V_25C                 0.16914 ns, u_reorder_merge.g_queue[1].entry[4][1]$_DFFE_PP_/Q to u_reorder_merge.g_queue[1].entry[6][1]$_DFFE_PP_/SCD
+   output_hold/shift/typ_1p20V_25C          4.9789 ns, u_scan_ends.scan_out[2]$_DFF_P_/Q to scan_out[2]
+   setup/shift/fast_1p32V_m40C              4.0407 ns, scan_in[7] to u_scan_ends.chain_head[7]$_DFF_N_/D
+   output_setup/shift/fast_1p32V_m40C       17.965 ns, u_scan_ends.scan_out[7]$_DFF_P_/Q to scan_out[7]
+   hold/shift/fast_1p32V_m40C               0.090554 ns, u_reorder_merge.g_queue[1].entry[4][1]$_DFFE_PP_/Q to u_reorder_merge.g_queue[1].entry[6][1]$_DFFE_PP_/SCD
+   output_hold/shift/fast_1p32V_m40C        3.2907 ns, u_scan_ends.scan_out[2]$_DFF_P_/Q to scan_out[2]
+
 3. Open
 =======
 
