@@ -83,7 +83,8 @@ covers it. Bench runs are named as in the testbench description (lane bench
      - Falling-edge head register, lane, lockup latch, top segment and a
        rising-edge tail register at the pad
      - Shift-mode timing at both levels in sign-off (lane passed in run L2,
-       chip passed in run R3); scan shift simulation of every chain
+       chip passed in runs R3, R4 and R6); scan shift simulation of every
+       chain
    * - 7
      - SPI reset released by the SPI clock
      - SCLK is idle while chip select is high, so a synchronized release
@@ -101,7 +102,8 @@ covers it. Bench runs are named as in the testbench description (lane bench
      - Register-launched DDR cells, delay chains and edge trims place data
        1.0 to 6.0 ns after the forwarded edge at every corner
      - Func-mode output timing at slow, typical and fast in sign-off
-       (passed in run R3: setup +0.032 ns slow, hold +0.233 ns fast)
+       (passed in run R6: setup +0.017 ns slow, hold +0.217 ns fast; in
+       R3 +0.032 and +0.233 ns)
    * - 9
      - Opposite-edge ADC capture fails hold
      - 1.0 ns of hold at the pins less the clock pad (0.68 ns) and about

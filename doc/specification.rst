@@ -587,5 +587,5 @@ West edge slots              44              (4,244.94 - 640) / 81, 30 used
 
 The lane flow builds the fixed outline from this commit on. Run F1 placed
 the frozen RTL in it at 52.0% row density with +0.768 ns of setup slack,
-and run L2 routed and signed it off. The chip of run R3 is built on the
-views of L2 and has the die given above.
+and run L2 routed and signed it off. The chips of runs R3 to R6 are built
+on the views of L2 and have the die given above; R4 and R6 are signed off.
