@@ -17,8 +17,13 @@ lead), an SRAM clock lead of 0.10 ns with delay cells for a pin more than
 an ECO stage that makes its own ``objects`` folder. Synthesis, placement,
 the grid (paired TopMetal2 straps) and the lane views (run L2) are those
 of R4. Global routing ended with no overflow, detailed routing with no
-violations, and the hold ECO added 53 cells with no router violation; the
-open-net check found none.
+violations, and the hold ECO added 53 cells with no router violation.
+The open-net check then found the link tree's root net (``adc_link_clock``)
+open, rerouted it, and found no open net on its second extraction.
+
+A second build of the same commit from synthesis, in an empty build folder
+(with the lane views of L2), produced the same final netlist and DEF, byte
+for byte.
 
 A whole sign-off run with ``--record`` (``-j 8``) gave the verdict
 ``SIGNOFF PASS orbit_das: 30 passed``. Its verdict lines are in

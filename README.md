@@ -35,10 +35,11 @@ cells that the chip's sign-off called for (specification, section 12).
   and by a buffer macro's write clock 0.31 ns ahead of the core mean
   (`runs/top_route_r6.rst`, section 3). R4 had 0.807 ns.
 - `make signoff` has not been run end to end from an empty build folder.
-  R6 was built in a new build folder from the floorplan on, with the
-  synthesized netlist and the lane views (L2) of earlier runs; that build
-  found the hold ECO writing into a folder that only older runs had made,
-  which is fixed (commit 61ce822).
+  The chip flow has: a build of commit 61ce822 from synthesis to GDS in an
+  empty folder, on the lane views of L2, gave R6's final netlist and DEF
+  byte for byte. The lane flow was not rerun in this way after freeze. The
+  build of R5 in a new folder had found the hold ECO writing into a folder
+  that only older runs had made, which 61ce822 fixes.
 - Closed in R6: the ADC capture and link trees (skew 0.267 and 0.230 ns
   at slow, 1.052 and 1.125 ns in R4) and the project's strict antenna
   check (`make check-antenna-top`, the kit's antenna deck with diode cells
