@@ -95,6 +95,61 @@ foreach inst $new_cells {
     }
   }
 }
+
+# Trunk nets near the new cells
+# The router rips up trunk wires near the changes and can leave a trunk net
+# in pieces. The link trunk's last net, which feeds the root of its tree,
+# was found open after the repair of run R6, and in run R7 the router
+# stopped on it (DRT-0206) with no new cell within 50 um of its guides.
+# Each trunk's last net, and every trunk net whose route guides pass within
+# trunk_eco_reach of a new cell, is routed afresh.
+set trunk_eco_reach [ord::microns_to_dbu 50.0]
+set trunk_pattern {^(core|link)_trunk_}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp $trunk_pattern [$inst getName]]} {
+    foreach name {A X} {
+      set net [[$inst findITerm $name] getNet]
+      if {$net ni $trunk_nets} {
+        lappend trunk_nets $net
+      }
+    }
+  }
+}
+foreach net $trunk_nets {
+  set last 1
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [regexp $trunk_pattern [[$pin getInst] getName]]} {
+      set last 0
+    }
+  }
+  if {$last && $net ni $touched} {
+    lappend touched $net
+    utl::report "trunk net [$net getName] routed afresh"
+  }
+}
+foreach net $trunk_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set near 0
+    foreach inst $new_cells {
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] - $trunk_eco_reach && $x <= [$box xMax] + $trunk_eco_reach
+          && $y >= [$box yMin] - $trunk_eco_reach && $y <= [$box yMax] + $trunk_eco_reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      if {$net ni $touched} {
+        lappend touched $net
+        utl::report "trunk net [$net getName] routed afresh"
+      }
+      break
+    }
+  }
+}
+
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

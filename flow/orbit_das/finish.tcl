@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/stage.tcl
 
-open_top $build/5_2_route.odb {slow typ fast}
+open_top $build/5_3_clock.odb {slow typ fast}
 
 filler_placement $fill_cells
 check_placement -verbose

@@ -29,7 +29,7 @@ define top_openroad
 	@cat $(TOP_BUILD)/logs/$(or $(4),$(1)).time
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-corners top-gds top-ci top-hold
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-corners top-gds top-ci top-hold top-trees
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_pdn.odb
@@ -93,7 +93,13 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_FLOW)/route_global.tcl $(
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE)
 	$(call top_openroad,route)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE)
+# The core tree is measured on an extraction of the routed chip, written in a
+# session of its own, and trimmed in a second one.
+$(TOP_BUILD)/5_3_clock.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/clock_eco.tcl $(TOP_STAGE)
+	$(call top_openroad,clock_eco,,,clock_eco_extract)
+	$(call top_openroad,clock_eco,,CLOCK_ECO_PASS=1,clock_eco)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_clock.odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE)
 	$(call top_openroad,finish)
 
 # The hold repair rewrites 6_final.odb in place and leaves a mark.
@@ -115,6 +121,10 @@ $(TOP_BUILD)/objects/reroute.done: $(TOP_BUILD)/objects/eco.done $(TOP_FLOW)/rer
 
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/objects/reroute.done $(TOP_FLOW)/image.tcl
 	$(call top_openroad,image,-gui,TOP_IMAGE_DB=6_final.odb TOP_IMAGE=final.png,image_final)
+
+# Insertion and skew of the final chip's trees against their targets
+top-trees: $(TOP_BUILD)/objects/reroute.done
+	$(call top_openroad,trees)
 
 # Hold-cell share of the routed top's cell area
 top-hold: $(TOP_BUILD)/objects/reroute.done
