@@ -504,6 +504,17 @@ its own estimate, and delays a pin that it finds more than 0.05 ns early.
 In run R5 extraction put these pins up to 0.09 ns earlier than that
 estimate.
 
+The core tree is trimmed once more after detailed routing, on an
+extraction of the routed chip at the slow corner. A net that clocks a lane
+pin counts as a leaf net, which the router does not hold to the clock
+layers, and in run R6 the net to lanes 0 and 1 ran on Metal2 and Metal3
+and delayed lane 0 by 0.27 ns. Every lane pin on a net that arrives more
+than 0.15 ns after its driver gets a ``sg13g2_buf_8`` of its own beside
+the pin, so that the long net becomes a branch net and is routed again on
+the clock layers. A buffer macro clock pin of the core tree that leads the
+register mean by more than 0.15 ns gets delay cells until it lands within
+0.10 ns of it. The hold repair runs after this trim.
+
 10. Scan
 ========
 
@@ -587,5 +598,6 @@ West edge slots              44              (4,244.94 - 640) / 81, 30 used
 
 The lane flow builds the fixed outline from this commit on. Run F1 placed
 the frozen RTL in it at 52.0% row density with +0.768 ns of setup slack,
-and run L2 routed and signed it off. The chips of runs R3 to R6 are built
-on the views of L2 and have the die given above; R4 and R6 are signed off.
+and run L2 routed and signed it off. The chips of runs R3 to R7 are built
+on the views of L2 and have the die given above; R4, R6 and R7 are signed
+off.

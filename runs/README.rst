@@ -54,6 +54,18 @@ R6     orbit_das   routed      +0.017    0         +0.091 fast   0         0    
                                                                                             link 0.230, core 0.903; hold cells
                                                                                             2.78%; strict antenna check passes;
                                                                                             area at sign-off
+C1     das_lane    routed      +0.549    0         +0.110 fast   0         0      278,614   make signoff of f775f03 in a new
+                                                                                            checkout and empty build folder:
+                                                                                            netlist and DEF equal to L2's;
+                                                                                            SIGNOFF PASS
+C1     orbit_das   routed      +0.016    0         +0.091 fast   0         0      454,609   same make signoff: routing differs
+                                                                                            from R6's from track assignment on;
+                                                                                            SIGNOFF PASS, every project check
+                                                                                            passes; core skew 0.906 ns
+R7     orbit_das   routed      +0.017    0         +0.088 fast   0         0      454,665   SIGNOFF PASS; R6 with the clock ECO
+                                                                                            stage: core skew 0.690 ns, capture
+                                                                                            0.267, link 0.231; hold cells 2.79%;
+                                                                                            area at sign-off
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records
@@ -62,4 +74,4 @@ R6     orbit_das   routed      +0.017    0         +0.091 fast   0         0    
 Each run that decided something has a short record in this folder, named
 after its level and stage. The pictures ``das_lane_place.png`` and
 ``orbit_das_place.png`` show runs P1 and T1, and ``das_lane_final.png`` and
-``orbit_das_final.png`` runs L2 and R6.
+``orbit_das_final.png`` runs L2 and R7.
