@@ -9,9 +9,9 @@ Plan review results
 1. Findings
 ===========
 
-The plan was read against the requirements by engineers who had no part in
-it, who worked concrete cases through it and kept only the faults that they
-could show. The table below gives each finding with its failing case, its
+The findings come from reading the plan against the requirements and
+working concrete cases through it, and only faults that a case could show
+were kept. The table below gives each finding with its failing case, its
 severity, the fix taken into the specification and the test or run that
 covers it. Bench runs are named as in the testbench description (lane bench
 ``das_lane_tb``, chip bench ``orbit_das_tb``).
