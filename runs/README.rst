@@ -62,6 +62,11 @@ C1     orbit_das   routed      +0.016    0         +0.091 fast   0         0    
                                                                                             from R6's from track assignment on;
                                                                                             SIGNOFF PASS, every project check
                                                                                             passes; core skew 0.906 ns
+C2     das_lane    routed      +0.549    0         +0.110 fast   0         0      278,614   make signoff of 5e89956 in the C1
+                                                                                            checkout: lane as C1, SIGNOFF PASS
+C2     orbit_das   routed      +0.016    0         +0.080 fast   0         0      454,687   C1's route with the clock ECO stage:
+                                                                                            core skew 0.692 ns; SIGNOFF PASS,
+                                                                                            every project check passes
 R7     orbit_das   routed      +0.017    0         +0.088 fast   0         0      454,665   SIGNOFF PASS; R6 with the clock ECO
                                                                                             stage: core skew 0.690 ns, capture
                                                                                             0.267, link 0.231; hold cells 2.79%;

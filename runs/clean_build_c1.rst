@@ -43,3 +43,36 @@ first checkout had given R6's netlist and DEF byte for byte.
 
 C1 missed the core skew target as R6 did, since the clock ECO stage came
 after f775f03.
+
+2. Run C2
+=========
+
+Run C2 is ``make signoff`` with the same settings in the same checkout,
+updated to commit 5e89956. Make redid the lane's sign-off and, for the
+chip, the stages whose scripts had changed: the clock ECO stage on C1's
+routed chip, fill, the hold ECO, the open-net check, GDS, the whole
+sign-off, ``make top-trees`` and the project's checks. Every step passed,
+in about 2 hours 30 minutes.
+
+The following table compares C2 with R7, which applied the same stages to
+R6's routed chip.
+
+=========================  ==========================  ==========================
+Item                       C2                          R7
+=========================  ==========================  ==========================
+Lane sign-off              SIGNOFF PASS                SIGNOFF PASS (L2)
+Chip sign-off              SIGNOFF PASS                SIGNOFF PASS
+Clock ECO                  2 lane drivers, 1 delay     2 lane drivers, 1 delay
+                           cell (3.205 to 3.406 ns)    cell (3.205 to 3.407 ns)
+Core skew, slow/typ/fast   0.692/0.483/0.384 ns        0.690/0.482/0.384 ns
+Chip setup, slow           +0.016 ns (link_data[0])    +0.017 ns
+Chip hold, slow/typ/fast   +0.200/+0.124/+0.080 ns     +0.224/+0.137/+0.088 ns
+Chip IR drop, VDD and VSS  1.133%, 0.670%              1.133%, 0.670%
+Chip hold cells            2.79% of 454,687 um2        2.79% of 454,665 um2
+Flat timing, hold, func    +0.200/+0.124/+0.080 ns     +0.224/+0.137/+0.088 ns
+Strict antenna ratio       206.1                       206.1
+=========================  ==========================  ==========================
+
+The hold ECO routed the same three trunk nets afresh as in R7 and added 54
+cells. The worst hold path of both is the lower buffer macro's write data,
+whose clock the clock ECO delays.

@@ -143,5 +143,7 @@ The worst path of each slack item of the sign-off run, by mode and corner
 4. Not done
 ===========
 
-R7 starts from R6's routed database. The new stages were not yet run in a
-build from an empty folder when this record was written.
+R7 starts from R6's routed database. The same stages ran on the chip of a
+build from an empty folder in run C2 (``clean_build_c1.rst``), whose
+routing differs from R6's, and gave a core skew of 0.692 ns and SIGNOFF
+PASS.

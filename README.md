@@ -39,8 +39,14 @@ cells that the chip's sign-off called for (specification, section 12).
   project check passed. The lane came out byte for byte equal to L2. The
   chip differs from R6 from the detailed router's track assignment on and
   still missed the core skew (0.906 ns), as R6 did at that commit. The
-  same checkout then ran `make signoff` at commit 5e89956, which redoes
-  the chip from the clock ECO stage on; see the run table for its result.
+  same checkout then ran `make signoff` at commit 5e89956 (run C2), which
+  redid the chip from the clock ECO stage on: SIGNOFF PASS at both levels,
+  core skew 0.692 ns, every project check passed
+  (`runs/clean_build_c1.rst`).
+- Open: why C1's chip routes differently from R6 from the same DEF and
+  route guides was not found (`runs/clean_build_c1.rst`). Three receiver
+  gates inside input pad cells read antenna ratios of 203 to 206 in the
+  project's strict check, under its allowance of 220 (next item).
 - Closed in R6: the ADC capture and link trees (skew 0.267 and 0.230 ns
   at slow, 1.052 and 1.125 ns in R4) and the project's strict antenna
   check (`make check-antenna-top`, the kit's antenna deck with diode cells
