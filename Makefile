@@ -45,13 +45,15 @@ ci:
 # ---------------------------------------------------------------------------
 HANDOFF := $(BUILD)/handoff
 
-handoff: lane-route lane-views top-gds
+handoff: lane-route lane-views top-gds top-hold
 	mkdir -p $(HANDOFF)/das_lane $(HANDOFF)/orbit_das
 	cp $(BUILD)/das_lane/6_final.gds $(BUILD)/das_lane/6_final.v $(BUILD)/das_lane/6_final.spef $(HANDOFF)/das_lane/
 	cp $(BUILD)/das_lane/views/das_lane.lef $(BUILD)/das_lane/views/das_lane_*.lib $(HANDOFF)/das_lane/
 	cp constraints/das_lane.func.sdc constraints/das_lane.shift.sdc $(HANDOFF)/das_lane/
+	cp $(BUILD)/das_lane/reports/6_final.hold_cells.rpt $(HANDOFF)/das_lane/hold_cells.rpt
 	cp $(BUILD)/orbit_das/6_final.gds $(BUILD)/orbit_das/6_final.v $(BUILD)/orbit_das/6_final.spef $(HANDOFF)/orbit_das/
 	cp constraints/orbit_das.func.sdc constraints/orbit_das.shift.sdc $(HANDOFF)/orbit_das/
+	cp $(BUILD)/orbit_das/reports/6_final.hold_cells.rpt $(HANDOFF)/orbit_das/hold_cells.rpt
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level, lane first, and the project's own checks

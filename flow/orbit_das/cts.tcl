@@ -680,10 +680,14 @@ set old_inverters {}
 foreach entry $heads {
   set pin [lindex $entry 0]
   set driver [lindex [lmap term [[$pin getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-  lappend old_inverters [$driver getInst]
+  lappend old_inverters [[$driver getInst] getName]
   $pin disconnect
 }
-foreach inverter [lsort -unique $old_inverters] {
+
+# Sorted by name, since the order of destruction decides the ids that later
+# cells reuse, and object handles sort by memory address.
+foreach name [lsort -unique $old_inverters] {
+  set inverter [$block findInst $name]
   set output [[$inverter findITerm Y] getNet]
   if {[llength [$output getITerms]] == 1} {
     odb::dbInst_destroy $inverter
@@ -879,8 +883,10 @@ with_scan_free {
 }
 set minutes(repair) [expr {([clock seconds] - $start) / 60.0}]
 
+# No optimize_mirroring here. After the edits above it flipped a few cells
+# differently from one build folder to the next, and cells were already
+# mirrored at placement.
 detailed_placement -max_displacement $max_displacement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 
