@@ -83,7 +83,7 @@ covers it. Bench runs are named as in the testbench description (lane bench
      - Falling-edge head register, lane, lockup latch, top segment and a
        rising-edge tail register at the pad
      - Shift-mode timing at both levels in sign-off (lane passed in run L2,
-       chip passed in runs R3, R4, R6 and R7); scan shift simulation of every
+       chip passed in runs R3, R4 and R6 to R8); scan shift simulation of every
        chain
    * - 7
      - SPI reset released by the SPI clock
@@ -102,7 +102,7 @@ covers it. Bench runs are named as in the testbench description (lane bench
      - Register-launched DDR cells, delay chains and edge trims place data
        1.0 to 6.0 ns after the forwarded edge at every corner
      - Func-mode output timing at slow, typical and fast in sign-off
-       (passed in run R7: setup +0.017 ns slow, hold +0.217 ns fast; in
+       (passed in run R8: setup +0.017 ns slow, hold +0.218 ns fast; in
        R3 +0.032 and +0.233 ns)
    * - 9
      - Opposite-edge ADC capture fails hold

@@ -598,6 +598,6 @@ West edge slots              44              (4,244.94 - 640) / 81, 30 used
 
 The lane flow builds the fixed outline from this commit on. Run F1 placed
 the frozen RTL in it at 52.0% row density with +0.768 ns of setup slack,
-and run L2 routed and signed it off. The chips of runs R3 to R7 are built
-on the views of L2 and have the die given above; R4, R6 and R7 are signed
-off.
+and run L2 routed and signed it off. The chips of runs R3 to R8 are built
+on the views of L2 and have the die given above; R4 and R6 to R8 are
+signed off.

@@ -71,6 +71,14 @@ R7     orbit_das   routed      +0.017    0         +0.088 fast   0         0    
                                                                                             stage: core skew 0.690 ns, capture
                                                                                             0.267, link 0.231; hold cells 2.79%;
                                                                                             area at sign-off
+R8     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   SIGNOFF PASS; make signoff of
+                                                                                            1060ea9, clock stage repeatable:
+                                                                                            core skew 0.699 ns, capture 0.266,
+                                                                                            link 0.231; hold cells 2.79%
+C3     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   same make signoff in the C1
+                                                                                            checkout: databases from the tree
+                                                                                            to 6_final.odb equal to R8's;
+                                                                                            SIGNOFF PASS at both levels
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records
@@ -79,4 +87,4 @@ R7     orbit_das   routed      +0.017    0         +0.088 fast   0         0    
 Each run that decided something has a short record in this folder, named
 after its level and stage. The pictures ``das_lane_place.png`` and
 ``orbit_das_place.png`` show runs P1 and T1, and ``das_lane_final.png`` and
-``orbit_das_final.png`` runs L2 and R7.
+``orbit_das_final.png`` runs L2 and R8.

@@ -38,7 +38,8 @@ router's track assignment then differs (12,828 and 9,933 wires against
 12,803 and 9,907), and every later stage follows. Routing C1's global-route
 database again in the first checkout gave C1's track assignment, so the
 difference is held in the database beyond its DEF and guides. Its cause
-was not found. An earlier build of commit 61ce822 in a new folder of the
+was not found in this run. Run R8 found it in the clock stage, which
+ordered two steps by memory address (``top_route_r8.rst``). An earlier build of commit 61ce822 in a new folder of the
 first checkout had given R6's netlist and DEF byte for byte.
 
 C1 missed the core skew target as R6 did, since the clock ECO stage came

@@ -16,17 +16,17 @@ das_lane,wire_length_um,953778
 orbit_das,bench_dropped_samples,0
 orbit_das,bench_gates_per_pulse,4096
 orbit_das,bench_pulse_rate_hz,12001
-orbit_das,cell_area_um2,454665
+orbit_das,cell_area_um2,454698
 orbit_das,core_area_um2,7.69771e+06
 orbit_das,die_area_um2,1.23443e+07
 orbit_das,excepted_endpoints,800
 orbit_das,exceptions,20
-orbit_das,hold_slack_ns,0.088269
+orbit_das,hold_slack_ns,0.088942
 orbit_das,max_delays_ns,8
 orbit_das,multicycles,3
 orbit_das,period_ns,8.695
 orbit_das,power_mw,124.537
-orbit_das,setup_slack_ns,0.017193
+orbit_das,setup_slack_ns,0.016565
 orbit_das,synth_cells,13310
 orbit_das,timed_endpoints,17404
-orbit_das,wire_length_um,1.48216e+06
+orbit_das,wire_length_um,1.4823e+06

@@ -9,7 +9,7 @@ polarization and unwrap its phase. The chip top (`orbit_das`) merges the
 lanes back into gate order and sends the differential phase across a
 programmable gauge on a DDR link, one 16-bit word per gate.
 
-<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R7"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
+<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R8"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
 
 The design is specified in `doc/specification.rst` and its ports and
 registers in `doc/interface.rst`. The plan review is in
@@ -19,51 +19,52 @@ registers in `doc/interface.rst`. The plan review is in
 
 Both levels are **signed off**: the machine's `signoff` command gives
 SIGNOFF PASS in a whole run, DRC and LVS included, for the lane `das_lane`
-(run L2) and for the chip `orbit_das` (run R7, flow of commit 5e89956;
-runs R4 and R6 passed too). `signoff/pending` is empty. The RTL
-is frozen at commit 82f6b80, with two later changes to the link output
+(run L2) and for the chip `orbit_das` (run R8, `make signoff` of commit
+1060ea9; runs R4, R6 and R7 passed too). `signoff/pending` is empty. The
+RTL is frozen at commit 82f6b80, with two later changes to the link output
 cells that the chip's sign-off called for (specification, section 12).
 
 - `das_lane`: outline fixed at freeze (1,620 x 729.04 um), run L2,
   `runs/das_lane_signoff_l2.txt`.
-- `orbit_das`: die 2,908 x 4,244.94 um, run R7, `runs/orbit_das_signoff_r7.txt`
-  and `runs/top_route_r7.rst`.
-- Closed in R7: the core clock tree's chip-wide skew, 0.690 ns at the slow
-  corner against 0.8 ns (0.903 ns in R6). A clock ECO stage on the routed
-  chip gives the lane pins of a slow lane clock net their own buffers, so
-  that the long net is routed on the clock layers, and delays buffer macro
-  clock pins that lead the core mean (`runs/top_route_r7.rst`).
-  `make top-trees` holds the final chip's trees to their targets.
-- `make signoff` ran end to end in a new checkout with an empty build
-  folder at commit f775f03 (run C1): both levels SIGNOFF PASS and every
-  project check passed. The lane came out byte for byte equal to L2. The
-  chip differs from R6 from the detailed router's track assignment on and
-  still missed the core skew (0.906 ns), as R6 did at that commit. The
-  same checkout then ran `make signoff` at commit 5e89956 (run C2), which
-  redid the chip from the clock ECO stage on: SIGNOFF PASS at both levels,
-  core skew 0.692 ns, every project check passed
-  (`runs/clean_build_c1.rst`).
-- Open: why C1's chip routes differently from R6 from the same DEF and
-  route guides was not found (`runs/clean_build_c1.rst`). Three receiver
-  gates inside input pad cells read antenna ratios of 203 to 206 in the
-  project's strict check, under its allowance of 220 (next item).
+- `orbit_das`: die 2,908 x 4,244.94 um, run R8, `runs/orbit_das_signoff_r8.txt`
+  and `runs/top_route_r8.rst`.
+- The chip rebuilds equal in any build folder. `make signoff` at commit
+  1060ea9 ran in two checkouts at once (runs R8 and C3, 8 threads): the
+  chip's databases from the clock tree to `6_final.odb`, its netlist, DEF
+  and GDS geometry came out equal, and both gave SIGNOFF PASS at both
+  levels with equal figures. Before that commit the clock stage ordered
+  two steps by memory address, which is why run C1 routed differently
+  from R6 (`runs/top_route_r8.rst`). The lane had already rebuilt byte
+  for byte in run C1.
+- Closed in R7 and held in R8: the core clock tree's chip-wide skew (0.699
+  ns at the slow corner in R8 against 0.8 ns; 0.903 ns in R6). A clock
+  ECO stage on the routed chip gives the lane pins of a slow lane clock
+  net their own buffers, so that the long net is routed on the clock
+  layers, and delays buffer macro clock pins that lead the core mean
+  (`runs/top_route_r7.rst`). `make top-trees` holds the final chip's
+  trees to their targets.
 - Closed in R6: the ADC capture and link trees (skew 0.267 and 0.230 ns
   at slow, 1.052 and 1.125 ns in R4) and the project's strict antenna
   check (`make check-antenna-top`, the kit's antenna deck with diode cells
   as the only protection, which sign-off does not run), which had found a
-  buffer macro input at a cumulative ratio of 252 in R3 and R4. Three
-  receiver gates inside input pad cells read 203 to 206, under the check's
-  allowance of 220 against the deck's 200, and are listed as notes.
+  buffer macro input at a cumulative ratio of 252 in R3 and R4.
+- Noted, within limits: three receiver gates inside input pad cells read
+  antenna ratios of 203 to 206 in the strict check (R8), under its
+  allowance of 220 against the deck's 200. The setup slack of the link
+  output `link_data[0]` at the slow corner is +0.017 ns, the smallest
+  margin of the chip.
+- Not checked: repeatability at thread counts other than 8. The detailed
+  router's result depends on the thread count.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1; R7 sign-off, 5e89956 |
-| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1; R7 sign-off, 5e89956 |
-| Dropped samples | 0 | 0 | chip bench workload, ac35fb1; R7 sign-off, 5e89956 |
-| RTL coverage, lines and branches | at least 90% | 98.98% lines, 97.55% branches | R7 sign-off, 5e89956 |
+| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1; R8 sign-off, 1060ea9 |
+| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1; R8 sign-off, 1060ea9 |
+| Dropped samples | 0 | 0 | chip bench workload, ac35fb1; R8 sign-off, 1060ea9 |
+| RTL coverage, lines and branches | at least 90% | 98.98% lines, 97.55% branches | R8 sign-off, 1060ea9 |
 | Lane latency | at most 40 cycles | 34 | L2 sign-off, 02a6084 |
 | Lane gate interval | at most 8 cycles | 8 | L2 sign-off, 02a6084 |
 | Lane size | about 17,000 cells | 15,809 synthesized, 20,481 placed and routed | L2, 02a6084 |
@@ -77,22 +78,22 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 | Lane DRC and LVS | clean | clean | L2, 02a6084 |
 | Lane utilization at freeze | 52% | 52.0% of the row area at placement | F1 and L2, 02a6084 |
 | Channels between lanes | at most 40 um | 39.98 um | T1, 433b728 |
-| Top setup, slow, 5% OCV | met in func and shift | +0.017 ns func (link_data[0]), +5.709 ns shift | R7 sign-off, 5e89956 |
-| Top hold, func | met at every corner | slow +0.224, typical +0.137, fast +0.088 ns | R7 sign-off, 5e89956 |
-| Top hold, shift | met at every corner | slow +0.224, typical +0.137, fast +0.088 ns | R7 sign-off, 5e89956 |
-| Link output window | 1.0 to 6.0 ns after each edge | setup +0.017 slow, hold +0.217 fast | R7 sign-off, 5e89956 |
-| Top hold buffers | at most 10% of cell area | 2.79%, every delay cell counted | R7, 5e89956 |
-| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.000 ns; 0.690 ns at slow (0.482 typical, 0.384 fast) | R7, 5e89956 |
-| ADC and link clock insertion | at most 3.5 ns | 2.215 and 2.951 ns at slow | R7, 5e89956 |
-| ADC and link clock skew | at most 0.5 ns | 0.267 and 0.231 ns at slow | R7, 5e89956 |
-| Top IR drop | at most 2.0% | 1.133% VDD, 0.670% VSS | R7 sign-off, 5e89956 |
-| Top LVS | clean | clean (lane checked in its own run) | R7 sign-off, 5e89956 |
-| Top DRC | clean | clean, density included | R7 sign-off, 5e89956 |
-| Flat timing across both levels | met | setup +0.017 ns func slow; hold +0.224 slow, +0.137 typical, +0.088 fast in both modes | R7 and L2, 5e89956 |
-| Antenna ratio, diode cells only (project check) | at most 220 | 206.1 (inside an input pad cell) | R7, 5e89956 |
+| Top setup, slow, 5% OCV | met in func and shift | +0.017 ns func (link_data[0]), +5.709 ns shift | R8 sign-off, 1060ea9 |
+| Top hold, func | met at every corner | slow +0.225, typical +0.138, fast +0.089 ns | R8 sign-off, 1060ea9 |
+| Top hold, shift | met at every corner | slow +0.225, typical +0.138, fast +0.089 ns | R8 sign-off, 1060ea9 |
+| Link output window | 1.0 to 6.0 ns after each edge | setup +0.017 slow, hold +0.218 fast | R8 sign-off, 1060ea9 |
+| Top hold buffers | at most 10% of cell area | 2.79%, every delay cell counted | R8, 1060ea9 |
+| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.009 ns; 0.699 ns at slow (0.491 typical, 0.384 fast) | R8, 1060ea9 |
+| ADC and link clock insertion | at most 3.5 ns | 2.214 and 2.949 ns at slow | R8, 1060ea9 |
+| ADC and link clock skew | at most 0.5 ns | 0.266 and 0.231 ns at slow | R8, 1060ea9 |
+| Top IR drop | at most 2.0% | 1.133% VDD, 0.670% VSS | R8 sign-off, 1060ea9 |
+| Top LVS | clean | clean (lane checked in its own run) | R8 sign-off, 1060ea9 |
+| Top DRC | clean | clean, density included | R8 sign-off, 1060ea9 |
+| Flat timing across both levels | met | setup +0.017 ns func slow; hold +0.225 slow, +0.138 typical, +0.089 fast in both modes | R8 and L2, 1060ea9 |
+| Antenna ratio, diode cells only (project check) | at most 220 | 206.1 (inside an input pad cell) | R8, 1060ea9 |
 
 Sign-off verdicts and figures: `runs/signoff.csv` (written by the recorded
-runs of L2 and R7).
+runs of L2 and R8).
 
 ## Layout of the repository
 
@@ -127,6 +128,7 @@ make check-scan-lane check-four-state
 make check-antenna-top  # antenna ratios of the chip's GDS, diode cells as the only protection
 make top-trees          # insertion and skew of the chip's clock trees against their targets
 make signoff            # every level to GDS and the whole sign-off, lane first
+make handoff            # GDS, netlist, SPEF, SDC, lane LEF and Liberty, hold-cell report per level
 ```
 
 The runs of record were built with `LANE_CORES=8 TOP_CORES=8`. The
