@@ -36,7 +36,7 @@ LaneWord.__doc__ = """Stored state of one lane address: J = (Jxx, Jyy, Jxr, Jxi)
 
 
 # ===========================================================================
-# Integer helpers
+# Integer arithmetic
 # ===========================================================================
 
 def to_signed(value, bits):

@@ -1,5 +1,5 @@
 # ===========================================================================
-# open.tcl   Loading and checking helpers for the lane stages
+# open.tcl   Loading and checking procedures for the lane stages
 # ===========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
