@@ -79,6 +79,13 @@ C3     orbit_das   routed      +0.017    0         +0.089 fast   0         0    
                                                                                             checkout: databases from the tree
                                                                                             to 6_final.odb equal to R8's;
                                                                                             SIGNOFF PASS at both levels
+C4     das_lane    routed      +0.549    0         +0.110 fast   0         0      278,614   make signoff of 2eb72c1 in a new
+                                                                                            checkout and empty build folder:
+                                                                                            netlist and DEF equal to L2's;
+                                                                                            SIGNOFF PASS
+C4     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   same make signoff: netlist and DEF
+                                                                                            equal to R8's, GDS equal but for
+                                                                                            time stamps; SIGNOFF PASS
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records

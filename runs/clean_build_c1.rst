@@ -2,9 +2,9 @@
 .. clean_build_c1.rst   make signoff from a new checkout
 .. ===========================================================================
 
-=====================================================
-Runs C1 and C2: make signoff from an empty build folder
-=====================================================
+===========================================================
+Runs C1, C2 and C4: make signoff from an empty build folder
+===========================================================
 
 1. Run C1
 =========
@@ -77,3 +77,42 @@ Strict antenna ratio       206.1                       206.1
 The hold ECO routed the same three trunk nets afresh as in R7 and added 54
 cells. The worst hold path of both is the lower buffer macro's write data,
 whose clock the clock ECO delays.
+
+3. Run C4
+=========
+
+Run C4 is ``make signoff LANE_CORES=8 TOP_CORES=8 NUM_CORES=8`` in a new
+clone of commit 2eb72c1, in another folder, with an empty build folder.
+It built both levels from synthesis to GDS, ran the whole sign-off of
+each, lane first, and the project's checks, in 6,676 s (1 hour 51
+minutes). Both levels gave SIGNOFF PASS. The sign-off item ``lock`` reads
+N/A in a checkout outside the work area, as in C3 and in CI; runs L2 and
+R8 compared the locked limits and passed it.
+
+The following table compares C4 with the runs of record.
+
+=========================  ==========================  ==========================
+Item                       C4                          L2 and R8
+=========================  ==========================  ==========================
+Lane sign-off              SIGNOFF PASS                SIGNOFF PASS
+Lane netlist and DEF       equal, byte for byte        reference
+Lane GDS                   equal but for the time      reference
+                           stamps of the library and
+                           its 207 structures
+Chip sign-off              SIGNOFF PASS                SIGNOFF PASS
+Chip netlist and DEF       equal, byte for byte        reference
+Chip GDS                   equal but for the time      reference
+                           stamps of the library and
+                           its 398 structures
+Flat setup, func, slow     +0.017 ns                   +0.017 ns
+Flat hold, slow/typ/fast   +0.225/+0.138/+0.089 ns     +0.225/+0.138/+0.089 ns
+Scan chains                8 of 8, 9,807 flops         8 of 8, 9,807 flops
+Strict antenna ratio       206.1                       206.1
+Project checks             all pass                    all pass
+=========================  ==========================  ==========================
+
+The GDS files were compared record by record: they have the same records,
+and the only records that differ are BGNLIB and BGNSTR, which carry the
+time of writing. Commit 2eb72c1 differs from 1060ea9, the commit of R8,
+in documents, run records, a layout picture and two comment lines only, so the figures of R8
+stand for the last commit.

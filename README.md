@@ -36,6 +36,11 @@ cells that the chip's sign-off called for (specification, section 12).
   two steps by memory address, which is why run C1 routed differently
   from R6 (`runs/top_route_r8.rst`). The lane had already rebuilt byte
   for byte in run C1.
+- Commit 2eb72c1 rebuilds the runs of record. `make signoff` of it
+  in a new checkout with an empty build folder (run C4, 8
+  threads, 1 hour 51 minutes) gave SIGNOFF PASS at both levels, with
+  netlists and DEFs equal to L2's and R8's byte for byte and GDS files
+  that differ only in their time stamps (`runs/clean_build_c1.rst`).
 - Closed in R7 and held in R8: the core clock tree's chip-wide skew (0.699
   ns at the slow corner in R8 against 0.8 ns; 0.903 ns in R6). A clock
   ECO stage on the routed chip gives the lane pins of a slow lane clock
