@@ -86,6 +86,11 @@ C4     das_lane    routed      +0.549    0         +0.110 fast   0         0    
 C4     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   same make signoff: netlist and DEF
                                                                                             equal to R8's, GDS equal but for
                                                                                             time stamps; SIGNOFF PASS
+C5     das_lane    routed      +0.549    0         +0.110 fast   0         0      278,614   make signoff of ae9f3d3 at 4 threads
+                                                                                            in a new checkout: equal to C4;
+                                                                                            SIGNOFF PASS
+C5     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   same make signoff: equal to C4 and
+                                                                                            R8 at 4 threads; SIGNOFF PASS
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records

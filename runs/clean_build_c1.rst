@@ -2,9 +2,9 @@
 .. clean_build_c1.rst   make signoff from a new checkout
 .. ===========================================================================
 
-===========================================================
-Runs C1, C2 and C4: make signoff from an empty build folder
-===========================================================
+===============================================================
+Runs C1, C2, C4 and C5: make signoff from an empty build folder
+===============================================================
 
 1. Run C1
 =========
@@ -116,3 +116,24 @@ and the only records that differ are BGNLIB and BGNSTR, which carry the
 time of writing. Commit 2eb72c1 differs from 1060ea9, the commit of R8,
 in documents, run records, a layout picture and two comment lines only, so the figures of R8
 stand for the last commit.
+
+4. Run C5
+=========
+
+Run C5 is ``make signoff LANE_CORES=4 TOP_CORES=4 NUM_CORES=4`` in a new
+clone of commit ae9f3d3, in another folder, with an empty build folder:
+the same build as C4 at four threads instead of eight. Commit ae9f3d3
+differs from 2eb72c1 in run records and the README only. It took 7,944 s
+(2 hours 12 minutes) and gave SIGNOFF PASS at both levels.
+
+Every result of C5 equals C4's. Compared byte for byte: every database,
+netlist and DEF of the chip's build folder, and of the lane's but one, is
+equal, and the SPEF files differ only in their DATE line. The lane's
+global-route database ``5_1_grt.odb`` differs in its binary between any
+two of L2, C4 and C5, while the DEF and the route guides written from it
+are equal, and so is the routed database made from it; what the binary
+difference holds was not found. The GDS files differ only in their BGNLIB
+and BGNSTR time stamps, and every figure that sign-off and the project's
+checks print is the same as in C4. On this design the detailed
+router's result did not change between four and eight threads. No other
+thread count was run.

@@ -58,8 +58,10 @@ cells that the chip's sign-off called for (specification, section 12).
   allowance of 220 against the deck's 200. The setup slack of the link
   output `link_data[0]` at the slow corner is +0.017 ns, the smallest
   margin of the chip.
-- Not checked: repeatability at thread counts other than 8. The detailed
-  router's result depends on the thread count.
+- Repeatable at 4 and 8 threads. The same `make signoff` at 4 threads
+  (run C5, commit ae9f3d3, 2 hours 12 minutes) gave results equal to C4's
+  in every netlist, DEF, routed database and figure. No other thread count was
+  run.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
