@@ -138,7 +138,8 @@ make signoff            # every level to GDS and the whole sign-off, lane first
 make handoff            # GDS, netlist, SPEF, SDC, lane LEF and Liberty, hold-cell report per level
 ```
 
-The runs of record were built with `LANE_CORES=8 TOP_CORES=8`. The
-detailed router's result depends on the thread count.
+The runs of record were built with `LANE_CORES=8 TOP_CORES=8`. Builds at
+4 and 8 threads gave equal results (runs C4 and C5); no other thread count
+was run, so pin the count to repeat a run of record.
 
 `build/` holds every generated file and is not committed.
