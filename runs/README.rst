@@ -91,6 +91,11 @@ C5     das_lane    routed      +0.549    0         +0.110 fast   0         0    
                                                                                             SIGNOFF PASS
 C5     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   same make signoff: equal to C4 and
                                                                                             R8 at 4 threads; SIGNOFF PASS
+C6     das_lane    routed      +0.549    0         +0.110 fast   0         0      278,614   make signoff of 79fcbd8 on a
+                                                                                            replaced machine: figures equal to
+                                                                                            L2's; SIGNOFF PASS
+C6     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   same make signoff: figures equal to
+                                                                                            R8's; SIGNOFF PASS
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Records

@@ -2,9 +2,9 @@
 .. clean_build_c1.rst   make signoff from a new checkout
 .. ===========================================================================
 
-===============================================================
-Runs C1, C2, C4 and C5: make signoff from an empty build folder
-===============================================================
+===================================================================
+Runs C1, C2, C4, C5 and C6: make signoff from an empty build folder
+===================================================================
 
 1. Run C1
 =========
@@ -137,3 +137,35 @@ and BGNSTR time stamps, and every figure that sign-off and the project's
 checks print is the same as in C4. On this design the detailed
 router's result did not change between four and eight threads. No other
 thread count was run.
+
+5. Run C6
+=========
+
+Run C6 is ``make signoff LANE_CORES=8 TOP_CORES=8 NUM_CORES=8`` in a new
+clone of commit 79fcbd8, with an empty build folder, on a replaced machine
+whose build folders of the earlier runs were gone. Commit 79fcbd8 differs
+from 1060ea9 in run records and the README only. It took 7,196 s (2 hours)
+and gave SIGNOFF PASS at both levels. The CI command, ``.ci/run`` with an
+empty HOME at four threads, passed on the same commit and machine before
+it.
+
+With no earlier build folder on the machine, the netlists and DEFs could
+not be compared byte for byte. Every figure that sign-off writes into
+``signoff.csv`` equals the recorded one (setup, hold, areas, power, wire
+length, cell and endpoint counts, bench figures), and so do the per-corner
+setup and hold slacks, the clock-tree table of ``make top-trees`` (core
+skew 0.699/0.491/0.384 ns, capture 0.266, link 0.231 at slow), the hold-cell
+share (2.79%), the scan figures (1,470 lane flops on 2 chains, 9,807 chip
+flops on 8) and the strict antenna figure (206.1). The SHA-256 digests of
+C6's outputs, first 16 digits, are kept here for later comparison:
+
+=========================  ==================
+File                       SHA-256 (first 16)
+=========================  ==================
+das_lane/1_synth.v         cd68498c0d9940b5
+das_lane/6_final.v         adc24feb6607163e
+das_lane/6_final.def       a1b8de86fdf32271
+orbit_das/1_synth.v        0de8a2941de5b6c0
+orbit_das/6_final.v        0471fd1a4f19d39f
+orbit_das/6_final.def      1445417faf81fc2b
+=========================  ==================

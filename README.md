@@ -62,6 +62,10 @@ cells that the chip's sign-off called for (specification, section 12).
   (run C5, commit ae9f3d3, 2 hours 12 minutes) gave results equal to C4's
   in every netlist, DEF, routed database and figure. No other thread count was
   run.
+- Rebuilt on a replaced machine. `make signoff` of 79fcbd8 in a new
+  checkout (run C6, 8 threads, 2 hours) gave SIGNOFF PASS at both levels
+  with every recorded figure equal to L2's and R8's; the CI command passed
+  there too (`runs/clean_build_c1.rst`, section 5).
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
