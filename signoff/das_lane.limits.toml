@@ -46,3 +46,9 @@ max = 40
 [[goal]]
 figure = "bench_gate_interval_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 1,620.00 x 729.04 um for 52% utilization of the row area
+[[goal]]
+figure = "die_area_um2"
+min = 1181000
+max = 1181100

@@ -136,3 +136,8 @@ min = 4096
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# chip outline that follows from the fixed lane outline: 2,908.00 x 4,244.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 12344300
