@@ -144,7 +144,11 @@ $(LANE_VIEWS)/das_lane.views.sdc: $(LANE_SDC)
 $(LANE_VIEWS)/das_lane_%.lib: $(LANE_VIEWS_DB) $(LANE_VIEWS)/das_lane.views.sdc $(LANE_FLOW)/views.tcl
 	$(call lane_openroad,views_$*,$(LANE_FLOW)/views.tcl,LANE_CORNER=$* LANE_VIEWS_DB=$(LANE_VIEWS_DB))
 
-$(LANE_VIEWS)/das_lane.lef: $(LANE_VIEWS)/das_lane_slow.lib
+$(LANE_VIEWS)/das_lane.lef: $(LANE_VIEWS)/das_lane_slow.lib $(LANE_FLOW)/lef_antenna.py
+	cd $(LANE_ROOT) && openroad -python -no_splash $(LANE_FLOW)/lef_antenna.py \
+	    $(LANE_VIEWS_DB) $(LANE_BUILD)/objects/das_lane.abstract.lef $@ \
+	    > $(LANE_BUILD)/logs/lef_antenna.log 2>&1 || { cat $(LANE_BUILD)/logs/lef_antenna.log; false; }
+	@grep -v WARNING $(LANE_BUILD)/logs/lef_antenna.log
 
 # ---------------------------------------------------------------------------
 # Continuous integration

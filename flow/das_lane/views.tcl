@@ -28,6 +28,8 @@ if {[is_routed]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
+# The abstract gets its pins' antenna areas in a step of its own.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    file mkdir $build_dir/objects
+    write_abstract_lef -bloat_occupied_layers $build_dir/objects/$design.abstract.lef
 }
