@@ -64,7 +64,7 @@ signoff-lane: lane-route lane-views
 signoff-top: signoff-lane top-gds
 	signoff run signoff/orbit_das.toml
 
-signoff: signoff-top top-trees top-hold check-scan-lane check-scan-top check-four-state check-flat-timing check-antenna-top
+signoff: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top
 
 clean:
 	rm -rf $(BUILD)/*

@@ -15,7 +15,7 @@ CHECK_TOP_GDS      ?= $(CHECK_ROOT)/build/orbit_das/6_final.gds
 
 CHECK_FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-$(mode)-$(corner)))
 
-.PHONY: check-scan-lane check-scan-top check-four-state check-four-state-lane check-four-state-top
+.PHONY: check-scan-lane check-scan-top check-scan-enable check-four-state check-four-state-lane check-four-state-top
 .PHONY: check-flat-timing $(CHECK_FLAT_RUNS) check-antenna-top
 
 # ---------------------------------------------------------------------------
@@ -29,6 +29,12 @@ check-scan-top:
 	@echo "top netlist $(CHECK_TOP_NETLIST), lane netlist $(CHECK_LANE_NETLIST)"
 	python3 $(CHECK_ROOT)/scripts/scan_shift.py top $(CHECK_TOP_NETLIST) \
 	    --lane-netlist $(CHECK_LANE_NETLIST) --work $(CHECK_BUILD)
+
+# Scan enables of both levels held low in functional mode
+check-scan-enable:
+	@echo "top netlist $(CHECK_TOP_NETLIST), lane netlist $(CHECK_LANE_NETLIST)"
+	python3 $(CHECK_ROOT)/scripts/scan_enable_proof.py --lane-netlist $(CHECK_LANE_NETLIST) \
+	    --top-netlist $(CHECK_TOP_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Four-state simulation
