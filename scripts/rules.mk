@@ -76,4 +76,4 @@ $(CHECK_FLAT_RUNS): check-flat-%:
 # The chip's GDS holds the lanes', so one run covers both levels.
 check-antenna-top:
 	python3 $(CHECK_ROOT)/scripts/antenna_strict.py $(CHECK_TOP_GDS) orbit_das \
-	    --work $(CHECK_BUILD)/antenna_strict
+	    --work $(CHECK_BUILD)/antenna_strict --threads $(CHECK_THREADS)
