@@ -43,17 +43,80 @@ ci:
 # ---------------------------------------------------------------------------
 # Hand-off views of both levels
 # ---------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
+# Taken from a finished build after make signoff and signoff run --release.
+# The final files are checked here rather than named as prerequisites,
+# because their rules would run the flow again. The folder is assembled
+# under another name, so a failed run leaves no hand-off behind.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_PART    := $(BUILD)/handoff.part
+HANDOFF_LOGS    := $(BUILD)/checks/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_LEVELS  := das_lane orbit_das
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS   := $(addprefix $(BUILD)/das_lane/views/,das_lane.lef das_lane_slow.lib das_lane_typ.lib das_lane_fast.lib)
 
-handoff: lane-route lane-views top-gds top-hold
-	mkdir -p $(HANDOFF)/das_lane $(HANDOFF)/orbit_das
-	cp $(BUILD)/das_lane/6_final.gds $(BUILD)/das_lane/6_final.v $(BUILD)/das_lane/6_final.spef $(HANDOFF)/das_lane/
-	cp $(BUILD)/das_lane/views/das_lane.lef $(BUILD)/das_lane/views/das_lane_*.lib $(HANDOFF)/das_lane/
-	cp constraints/das_lane.func.sdc constraints/das_lane.shift.sdc $(HANDOFF)/das_lane/
-	cp $(BUILD)/das_lane/reports/6_final.hold_cells.rpt $(HANDOFF)/das_lane/hold_cells.rpt
-	cp $(BUILD)/orbit_das/6_final.gds $(BUILD)/orbit_das/6_final.v $(BUILD)/orbit_das/6_final.spef $(HANDOFF)/orbit_das/
-	cp constraints/orbit_das.func.sdc constraints/orbit_das.shift.sdc $(HANDOFF)/orbit_das/
-	cp $(BUILD)/orbit_das/reports/6_final.hold_cells.rpt $(HANDOFF)/orbit_das/hold_cells.rpt
+# LEVEL:FILE, each file no older than the level's 6_final.odb
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),\
+                   $(addprefix $(level):$(BUILD)/$(level)/,6_final.gds 6_final.v reports/6_final.hold_cells.rpt) \
+                   $(level):$(BUILD)/signoff/$(level)/report.json \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(level):$(BUILD)/signoff/$(level)/parasitics/$(corner).spef)) \
+                 $(addprefix das_lane:,$(HANDOFF_VIEWS))
+
+# The SDC of each mode is written from the final database with the sign-off
+# parasitics, then read back in plain sta with only the kit Liberty and the
+# final netlist.
+HANDOFF_ENV = LANE_BUILD=$(ROOT)/$(BUILD)/das_lane TOP_BUILD=$(ROOT)/$(BUILD)/orbit_das \
+              LANE_LEF=$(ROOT)/$(BUILD)/das_lane/views/das_lane.lef \
+              LANE_LIB=$(ROOT)/$(BUILD)/das_lane/views/das_lane_slow.lib LANE_TYP_LIB= LANE_FAST_LIB=
+
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_PART) $(HANDOFF_LOGS)
+	@for input in $(HANDOFF_INPUTS); do \
+	    level=$${input%%:*}; file=$${input#*:}; database=$(BUILD)/$$level/6_final.odb; \
+	    test -f $$database || { echo "handoff: $$database is missing, run make signoff first"; exit 1; }; \
+	    test -f $$file || { echo "handoff: $$file is missing, run make signoff first"; exit 1; }; \
+	    test ! $$file -ot $$database || { echo "handoff: $$file is older than $$database"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF_PART)/das_lane $(HANDOFF_PART)/orbit_das $(HANDOFF_LOGS)
+
+	cp $(BUILD)/das_lane/6_final.gds $(HANDOFF_PART)/das_lane/das_lane.gds
+	cp $(BUILD)/das_lane/6_final.v $(HANDOFF_PART)/das_lane/das_lane.v
+	cp $(HANDOFF_VIEWS) $(HANDOFF_PART)/das_lane/
+	cp $(BUILD)/orbit_das/6_final.gds $(HANDOFF_PART)/orbit_das/orbit_das.gds
+	cp $(BUILD)/orbit_das/6_final.v $(HANDOFF_PART)/orbit_das/orbit_das.v
+	cp $(BUILD)/das_lane/6_final.v $(HANDOFF_PART)/orbit_das/das_lane.v
+	for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF_PART)/$$level/$${level}_$$corner.spef || exit 1; \
+	done; done
+
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+	    env $(HANDOFF_ENV) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \
+	        HANDOFF_DB=$(ROOT)/$(BUILD)/$$level/6_final.odb \
+	        HANDOFF_SPEF=$(ROOT)/$(BUILD)/signoff/$$level/parasitics/slow_1p08V_125C.spef \
+	        HANDOFF_SDC=$(ROOT)/$(HANDOFF_PART)/$$level/$$level.$$mode.sdc \
+	        openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	        -log $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log scripts/handoff_sdc.tcl || exit 1; \
+	done; done
+	@status=0; for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log; \
+	    env HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_PART)/$$level/$$level.$$mode.sdc \
+	        HANDOFF_NETLIST=$(HANDOFF_PART)/$$level/$$level.v HANDOFF_LANE_LIB=$(HANDOFF_PART)/das_lane/das_lane_slow.lib \
+	        sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc_check.tcl > $$log 2>&1 \
+	        && grep -q '^CHECK PASS' $$log || status=1; \
+	    grep -E '^(NOTE|FIGURE|ERROR|CHECK)' $$log || { echo "ERROR $$log holds no verdict"; status=1; }; \
+	done; done; exit $$status
+
+	for level in $(HANDOFF_LEVELS); do \
+	    python3 scripts/handoff_hold.py $$level $(HANDOFF_PART)/$$level/$$level.hold.rpt --build $(BUILD) || exit 1; \
+	done
+	env PAD_LIST_DB=$(BUILD)/orbit_das/6_final.odb PAD_LIST=$(HANDOFF_PART)/orbit_das/orbit_das.pads.txt \
+	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    -log $(HANDOFF_LOGS)/pad_list.log scripts/pad_list.tcl
+
+	cp scripts/handoff_readme.txt $(HANDOFF_PART)/README.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF_PART)
+	mv $(HANDOFF_PART) $(HANDOFF)
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level, lane first, and the project's own checks
