@@ -64,8 +64,9 @@ copy of a word that is still in flight.
 
 While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low, the slot
 counter and ``lfsr`` are reset, and results of gates in flight are lost.
-SRAM contents survive. In the first cycle after ``rst_n`` rises the lane
-does not yet accept a gate, and ``in_ready`` rises within 8 cycles.
+SRAM contents survive. ``in_ready`` is first high in the cycle that follows
+the first rising edge of ``clk`` that finds ``rst_n`` high, and a gate
+offered before that edge is ignored (specification, section 5.2).
 
 2. Chip pins
 ============
@@ -78,7 +79,7 @@ Pin                 Dir    Bits   Edge                     Meaning
 ==================  =====  =====  =======================  =============================================
 ``core_clk``        in     1      east, southernmost       core clock, 115 MHz
 ``adc_clk``         in     1      west, south half         ADC clock, 50 MHz
-``adc_data``        in     24     west, south half         DDR samples, section 3
+``adc_data``        in     24     west                     DDR samples, section 3
 ``pulse_trig``      out    1      west, north half         laser trigger, on ``adc_clk``
 ``link_clk``        out    1      north, west half         forwarded clock, ``adc_clk`` divided by 1
 ``link_data``       out    8      north, west half         DDR phase words, section 4
@@ -92,8 +93,13 @@ Pin                 Dir    Bits   Edge                     Meaning
 ``scan_en``         in     1      south                    scan shift enable
 ``scan_mode``       in     1      south                    scan mode
 ``scan_in``         in     8      south                    scan chain inputs
-``scan_out``        out    8      south                    scan chain outputs
+``scan_out``        out    8      south                    scan chain outputs, defined only while
+                                                           ``scan_en`` is high
 ==================  =====  =====  =======================  =============================================
+
+The ADC pads take the 25 west slots nearest the southwest corner, with
+``adc_clk`` thirteenth from the south. At the die height of 4,244.94 um the
+three highest ``adc_data`` pads lie just north of the edge's middle.
 
 3. ADC interface
 ================
@@ -157,8 +163,9 @@ A write takes effect when its sixteenth data bit has been sampled. A
 transaction cut short by ``spi_cs_n`` rising before that bit writes nothing.
 Extra bits after byte 2 of a write or byte 3 of a read are ignored. The
 first transaction after ``rst_n`` rises, or after a cut-short transaction,
-is served in full. A transaction in progress when ``rst_n`` rises is
-ignored. Consecutive writes need ``spi_cs_n`` high for at least
+is served in full. A transaction is served only if all of its ``spi_sclk``
+rising edges follow the rise of ``rst_n``, so one in progress when ``rst_n``
+rises is ignored. Consecutive writes need ``spi_cs_n`` high for at least
 100 ns between them.
 
 6. Registers

@@ -30,6 +30,7 @@ define top_openroad
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-corners top-gds top-ci top-hold top-trees
+.PHONY: top-floorplan-check
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_pdn.odb
@@ -206,5 +207,18 @@ top-density: $(TOP_BUILD)/6_final.gds
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-top-ci: top-place
+# The grid stage already holds the pads, lanes, buffer macros, blockages
+# and supply shapes, so the floorplan check runs without placement.
+TOP_CHECK_DB  ?= $(TOP_BUILD)/3_pdn.odb
+TOP_CHECK_LOG  = $(TOP_BUILD)/logs/floorplan_check_$(basename $(notdir $(TOP_CHECK_DB))).log
+
+top-floorplan-check: $(TOP_CHECK_DB)
+	@mkdir -p $(TOP_BUILD)/logs
+	env TOP_BUILD=$(ROOT)/$(TOP_BUILD) TOP_CHECK_DB=$(abspath $<) \
+	    LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB=$(abspath $(LANE_LIB)) \
+	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit \
+	    -log $(TOP_CHECK_LOG) scripts/floorplan_check_top.tcl
+	grep -q '^CHECK PASS floorplan_top' $(TOP_CHECK_LOG)
+
+top-ci: top-floorplan-check top-place
 	cat $(TOP_BUILD)/reports/place_summary.rpt
