@@ -397,19 +397,93 @@ SPI reset               ``spi_target`` shift state, while ``rst_n`` is low,
                         ``spi_cs_n`` is high or the target is not armed
 ======================  ===================================================================
 
-The SPI target is armed by ``spi_cs_n`` being high after ``rst_n`` has
-risen, so a transaction that is in progress when ``rst_n`` rises is ignored
-rather than decoded from its middle. The register file, the soft-reset bits
-themselves and the core side of the SPI handshake are reset by ``rst_n``
-only, so configuration survives every
-soft reset and a soft-reset command is never replayed.
+An SPI transaction is decoded only if none of its ``spi_sclk`` rising
+edges finds ``rst_n`` low. An edge that finds ``rst_n`` low disarms the
+target until ``spi_cs_n`` rises, so a transaction that is in progress when
+``rst_n`` rises is ignored rather than decoded from its middle. The register
+file, the soft-reset bits themselves and the core side of the SPI handshake
+are reset by ``rst_n`` only, so configuration survives every soft reset and
+a soft-reset command is never replayed.
 
 While a domain is in reset its ports accept nothing: ADC samples are
 discarded, the link sends idle words, and the lanes ignore ``in_valid``. A
 reset on either side of ``sample_fifo`` or ``elastic_buffer`` empties both
 pointers through a request and acknowledge, and both sides stay closed until
-both are out of reset. Traffic then restarts at the next pulse start. The
-adc and link sides reload their configuration when they leave reset.
+both are out of reset. The side in reset keeps the Gray pointer that the
+other side synchronizes until the other side has acknowledged, so the other
+side never reads or writes against a pointer that a reset has cleared.
+Traffic then restarts at the next pulse start. The adc and link sides
+reload their configuration when they leave reset.
+
+Release timing is counted in rising clock edges. Edge 0 of a domain is
+the first edge of its clock after the reset is withdrawn, that is after
+``rst_n`` rises or after the register file clears the soft-reset bit. The
+register file clears the bit at the third rising edge of ``core_clk`` after
+the ``spi_sclk`` edge that samples the last data bit of the write. The
+synchronizer of the domain rises after edge 1, so its logic is first
+clocked at edge 2. A port accepts from cycle n when a transfer offered in
+the cycle that follows edge n is taken at edge n + 1.
+
+A flush handshake steps between domains, so its figure is a chain. The
+chain adc 4, core 3, adc 3 reads: edge 4 of ``adc_clk``, then the third
+``core_clk`` edge after it, then the third ``adc_clk`` edge after that one.
+The port accepts from the cycle that follows the last edge. The figures hold
+for the RTL, in which a synchronizer takes a change at the first edge after
+it. In silicon a change that meets the setup window of that edge is taken
+one edge later.
+
+The following table gives the first cycle in which each port accepts again.
+Ports that a reset does not reach are not listed.
+
+===============  =============================  ==========================================================
+Reset            Port                           First accepting cycle
+===============  =============================  ==========================================================
+``rst_n``        SPI                            the first transaction whose first ``spi_sclk`` rising edge
+                                                follows the rise of ``rst_n``
+``rst_n``        lane ``in_valid``              core 2
+``rst_n``        ADC samples, buffer            both FIFOs are open before a write can set ``CONTROL.run``
+adc soft reset   pulse start                    adc 3, when ``CONTROL.run`` is set
+adc soft reset   ADC samples                    adc 4, core 3, adc 3 (adc 7 or 8)
+core soft reset  lane ``in_valid``              core 2
+core soft reset  ADC samples, buffer read side  core 4, adc 4
+link soft reset  buffer write side              adc 4, core 4
+link soft reset  buffer read side               adc 4, core 3, adc 3 (adc 7 or 8)
+lane ``rst_n``   ``in_valid``                   cycle 0 of ``clk``, then every 8 cycles
+===============  =============================  ==========================================================
+
+The lane's own figure is counted in its ``clk`` from the first edge that
+finds its ``rst_n`` high. ``in_ready`` is low up to that edge, so a gate
+offered before it is ignored, and a gate offered in cycle 0 is taken at
+edge 1.
+
+A pulse that starts after a reset is asserted either arrives at the link
+whole or not at all, never in part. Only the pulses already started when a
+reset is asserted may be cut, as section 4.7 allows. After the release,
+the first pulse that must arrive whole depends on when its gate 0 is
+launched at the ADC (section 4.1). For a soft reset, pin edge 1 is the first rising edge of
+``adc_clk`` after the ``spi_sclk`` edge that samples the last data bit of
+the releasing write, and pin edge k is the edge k - 1 cycles later, also
+for k of 0 or less. The pin edges hold for ``core_clk`` at its period of
+section 5.1 and any phase between the clocks. The following table gives the
+first pulse that must arrive whole for each reset.
+
+=====================  ===========================================================================
+Reset                  First pulse that must arrive whole
+=====================  ===========================================================================
+``rst_n``              every pulse, because none starts before a write sets ``CONTROL.run``
+adc soft reset         the first pulse, started at adc 3, if ``GATE_DELAY`` is 4 or more, which
+                       with 3 arrives whole or not at all, and with 2 never
+core soft reset        the first pulse whose gate 0 is launched at pin edge 7 or later, while one
+                       launched at pin edge 6 arrives whole or not at all, and an earlier one never
+link soft reset        the first pulse whose gate 0 is launched at pin edge -12 or later, while one
+                       launched at pin edge -17 to -13 arrives whole or not at all, and an earlier
+                       one never
+=====================  ===========================================================================
+
+Gate 0 of a pulse reaches the buffer 44 to 51 ``core_clk`` cycles after
+the first ``core_clk`` edge that follows its write into ``sample_fifo``,
+depending on the wait for the slot of lane 0. A pulse launched before the
+releasing write of a link reset can therefore still arrive whole.
 
 5.3 Crossings
 -------------
@@ -427,6 +501,98 @@ Core configuration to adc, link   held registers loaded after a synchronized tog
 Drop count to core                Gray-coded counter, two-stage synchronizers
 ``rst_n``                         asynchronous assert, synchronous release per domain
 ================================  ====================================================
+
+5.4 Timing exceptions
+---------------------
+
+Both levels are timed in the ``func`` and ``shift`` modes of section 5.1.
+The following table lists every exception in the sign-off constraints and
+configuration of both levels, with its reason and what covers it. No arc
+is disabled and no clock group is declared in either mode. The case
+analysis that the flow scripts change during placement and clock tree
+synthesis is not part of sign-off and is not listed.
+
+===  =================================  ===========  ==================================  =====================================
+No.  Exception                          Where        Reason                              Covered by
+===  =================================  ===========  ==================================  =====================================
+E1   ``set_case_analysis 0`` on         both, func   the tester holds both test pins     tester condition, not checked, and
+     ``scan_mode`` and ``scan_en``                   low in functional mode              the benches hold both pins at 0
+                                                                                         outside their scan checks
+E2   ``set_case_analysis 1`` on         both, shift  the tester holds both test pins     tester condition, and the shift
+     ``scan_mode`` and ``scan_en``                   high for the whole shift            simulation of both levels
+                                                                                         (``make check-scan-lane``,
+                                                                                         ``check-scan-top``) holds both at 1
+E3   ``set_multicycle_path`` 2 through  chip, func   no flop takes its scan input while  scan-enable proof
+     ``u_lane*/scan_in[*]``                          ``scan_en`` is 0
+E4   ``set_multicycle_path`` 2 through  chip, func   as E3, and the tail registers pass  scan-enable proof, and for the tail
+     ``u_lane*/scan_out[*]``                         the bit only to ``scan_out[*]``     registers the condition of E5
+E5   ``set_multicycle_path`` 2 to       chip, func   the tail registers' pad paths are   scan-enable proof for the inside, and
+     ``scan_out[*]``                                 not closed at 115 MHz, and          the chip pin table, which defines
+                                                     ``scan_out[*]`` carries no data     ``scan_out[*]`` only while
+                                                     while ``scan_en`` is 0              ``scan_en`` is high; no test samples
+                                                                                         the pins
+E6   ``set_max_delay 8.0`` and          chip, func   asserted without a clock and        sign-off crossings check, scheme
+     ``set_false_path -hold`` from                   released through a synchronizer     reset, and for the SPI target scheme
+     ``rst_n``                                       per domain, within one core period  other, which it does not verify
+E7   ``set_max_delay 8.0`` and          chip, func   two-stage synchronizers, Gray       sign-off crossings check, schemes
+     ``set_false_path -hold`` between                pointers and data qualified by a    synchroniser and qualified, and for
+     ``core_clk`` and ``adc_clk`` and                synchronized toggle, with the skew  the read holding register scheme
+     between ``core_clk`` and                        between bits under a core period    other, which it does not verify
+     ``spi_clk``, both ways
+E8   ``set_false_path`` from            chip, shift  the tester holds the functional     tester condition, not checked, and
+     ``adc_data[*]``, ``spi_mosi``,                  inputs still and ignores the        the shift simulation holds the inputs
+     ``rst_n`` and to ``pulse_trig``,                functional outputs                  constant
+     ``link_clk``, ``link_data[*]``,
+     ``link_frame``, ``spi_miso``
+E9   ``[[timing.port]]`` ``*``, 4.8 ns  lane, func   the top registers both ends of      flat chip timing
+     in and out (55%),                               every lane port and routes it       (``make check-flat-timing``) at three
+     ``sg13g2_buf_4``, 50 fF                         across the chip                     corners
+E10  ``[[timing.port]]``                lane, func   the lockup latches send             flat chip timing, under E4
+     ``scan_out*``, 2.6 ns out (30%)                 ``scan_out`` half a cycle late
+E11  ``[[timing.port]]`` ``*``, 22.0    lane, shift  every top register runs on          flat chip timing in shift mode
+     ns in and out (55%)                             ``scan_clk`` while shifting
+E12  ``[[timing.port]]`` ``scan_in*``,  lane, shift  the head registers launch on the    flat chip timing in shift mode
+     26.0 ns in (65%), ``scan_out*``,                falling edge, and the lockup
+     12.0 ns out (30%)                               latches send half a cycle late
+E13  ``[[timing.port]]`` ``scan_in*``,  chip, func   ``scan_in`` goes into its           scan-enable proof, which shows that
+     2.0 ns in                                       falling-edge head register          ``scan_in[*]`` reaches only the head
+                                                                                         registers and through them SCD pins
+E14  ``[[timing.port]]``                chip, func   the tail register's pad path has a  as E5
+     ``scan_out*``, 0.0 ns out                       second cycle
+E15  ``[[timing.macro_pin]]``, the      chip, both   the 8 pF board load exceeds the     sign-off timing, which holds these
+     ``pad`` pins of the 20 output                   ``max_capacitance`` of              pins to their tables' range
+     pads                                            ``sg13g2_IOPadOut16mA`` (2.1 pF
+                                                     slow, 6.5 pF fast) but lies inside
+                                                     its delay tables, which run to 15
+                                                     pF
+E16  ``[[timing.offset]]``,             chip, func   the link pins' launch registers     setup and hold of ``link_data[*]``
+     ``u_link_framer.g_pin*.u_ddr.*``                run behind the select trim, apart   and ``link_frame`` against
+                                                     from the link tree's mean, so that  ``link_clk`` in sign-off timing at
+                                                     each bit lands in the receiver's    three corners, passed in run R8
+                                                     window
+===  =================================  ===========  ==================================  =====================================
+
+E3, E4 and E13 rest on the scan-enable proof (``make check-scan-enable``).
+It propagates 0, 1 and X through the Liberty functions of the final
+netlists, with ``scan_en`` and ``scan_mode`` at 0 and every other input,
+flop, latch, clock gate and lane output at X. A pin that comes out 0 is
+then 0 for every input and state, and a cone that reaches a cell without a
+Liberty function fails the proof. At the chip it shows both test pins of
+every lane at 0, and in the lane it takes those two ports as 0. On the
+netlists of run C6 the SCE pin of every scan flop is 0, which covers 1,470
+flops in the lane and 3,927 at the top.
+
+The proof then follows the data of every hop through logic and through
+every register or latch that can capture it. Data through
+``u_lane*/scan_in[*]`` ends only on SCD pins in the lane, and data from
+``scan_in[*]`` passes only the head registers on its way there. Data
+through ``u_lane*/scan_out[*]`` ends on the SCD pins of the top segments
+and on the eight tail registers (``u_scan_ends.scan_out[*]``). While
+``scan_en`` is 0, each tail register loads ``chain_tail`` through its
+``scan_tail_select`` mux, and it drives nothing but its ``scan_out`` pad.
+E4 for the tail registers, E5 and E14 therefore rest on the interface,
+which defines ``scan_out[*]`` only while ``scan_en`` is high (Orbit-DAS
+interface, section 2). No test checks that a tester keeps to it.
 
 .. include:: lane_schedule.rst
 

@@ -230,9 +230,14 @@ module das_lane_tb;
     total_results++;
   endtask
 
+  // Cycle 0 follows the first rising edge of clk that finds rst_n high. A
+  // gate offered in cycle 0 must be taken, and the decoy offered before that
+  // edge never.
   task automatic check_ready();
     if (since_release == 1 && in_ready)
-      fail("in_ready high in the first cycle after reset");
+      fail("in_ready high in the cycle that ends at the first edge after reset");
+    if (since_release == 2 && !(in_ready && in_valid && offering && next_record == 0))
+      fail("gate 0 not accepted in cycle 0 after the release");
     if (in_ready) begin
       if (ready_seen && cycle - last_ready != SLOT_CYCLES)
         fail($sformatf("in_ready %0d cycles after the previous one", cycle - last_ready));
@@ -264,10 +269,12 @@ module das_lane_tb;
       ready_seen    = 1'b0;
       last_accept   = -1;
 
-      // Gate 0 stays offered, so it meets the first cycle after the release.
+      // A decoy stays offered up to the first edge that finds rst_n high,
+      // and gate 0 follows in cycle 0.
       if (records > 0) begin
         cfg_alpha <= in_mem[1][60:58];
-        offer(in_mem[1]);
+        offer({next_random(), next_random()});
+        offering = 1'b0;
       end
     end else begin
       since_release++;

@@ -21,10 +21,24 @@ module orbit_das_tb;
   localparam real SCAN_NS          = 40.0;
   localparam real SCLK_NS          = 50.0;
   localparam real ADC_LAUNCH_NS    = 2.5;
+  localparam real ADC_FIRST_NS     = 13.7;
   localparam real CORE_START_NS    = 1000.0;
-  localparam real RESET_MARGIN_NS  = 500.0;
   localparam real RELEASE_AHEAD_NS = 800.0;
   localparam real CORE_SLOW_NS     = 40.0;
+  localparam real SETTLE_NS        = 20000.0;
+
+  // Release edges of the specification, section 5.2. Edge 1 is the first
+  // rising edge of adc_clk after the SPI edge that samples the last data
+  // bit of the write that clears the soft-reset bit.
+  localparam int  CORE_WHOLE_EDGE  = 7;
+  localparam int  LINK_WHOLE_EDGE  = -12;
+  localparam int  ADC_WHOLE_DELAY  = 4;
+  localparam int  ADC_START_EDGE   = 3;
+  localparam real SPI_FIRST_NS     = 10.0;
+
+  // Zero pulses: GAUGE 32 and at most 32 gates give D = 0 in every gate
+  localparam int  ZERO_GATES       = 24;
+  localparam int  ZERO_PERIOD      = 120;
 
   // Time from the fall of spi_cs_n to the rising edge that samples the last
   // data bit of a write.
@@ -72,7 +86,7 @@ module orbit_das_tb;
   end
 
   initial begin
-    #3.7;
+    #(ADC_FIRST_NS - ADC_NS / 2.0);
     forever #(ADC_NS / 2.0) adc_clk = ~adc_clk;
   end
 
@@ -243,6 +257,7 @@ module orbit_das_tb;
   bit          plan_zero      [MAX_PULSES] = '{default: 1'b0};
   bit          plan_tone      [MAX_PULSES] = '{default: 1'b0};
   bit          plan_armed     [MAX_PULSES] = '{default: 1'b0};
+  bit          plan_either    [MAX_PULSES] = '{default: 1'b0};
   realtime     trig_time      [MAX_PULSES] = '{default: 0.0};
   realtime     gate0_time     [MAX_PULSES] = '{default: 0.0};
   bit          gate0_launched [MAX_PULSES] = '{default: 1'b0};
@@ -261,9 +276,11 @@ module orbit_das_tb;
   // Reset windows
   bit          window_active   = 1'b0;
   bit          window_consumes = 1'b0;
-  realtime     hold_until      = 0.0;
   realtime     window_mark     = 0.0;
-  real         window_margin   = 0.0;
+  realtime     whole_from      = 0.0;
+  realtime     adc_start_time  = 0.0;
+  bit          either_next     = 1'b0;
+  bit          zero_traffic    = 1'b0;
   bit          adc_disturbed   = 1'b0;
   bit          run_stopped     = 1'b0;
   realtime     rst_fall_time   = 0.0;
@@ -337,11 +354,21 @@ module orbit_das_tb;
 
     trig_time[n]      = $realtime - ADC_LAUNCH_NS;
     gate0_launched[n] = 1'b0;
-    in_window = window_active || $realtime < hold_until;
+    in_window = window_active;
+
+    // first pulse after an adc reset
+    if (adc_start_time > 0.0) begin
+      if (trig_time[n] < adc_start_time - 1.0 || trig_time[n] > adc_start_time + 1.0)
+        fail($sformatf("pulse %0d started at %0.1f ns after the adc reset, expected %0.1f ns",
+                       n, trig_time[n], adc_start_time));
+      adc_start_time = 0.0;
+    end
+    plan_either[n] = either_next;
+    either_next    = 1'b0;
 
     if (pending_valid && (!in_window || window_consumes)) begin
       plan_case[n]   = pending_case;
-      plan_mode[n]   = in_window ? MODE_FREE : pending_mode;
+      plan_mode[n]   = pending_mode;
       plan_zero[n]   = pending_zero;
       plan_tone[n]   = pending_tone;
       plan_count[n]  = pending_count;
@@ -352,13 +379,13 @@ module orbit_das_tb;
       pending_taken  = n;
     end else begin
       plan_case[n]   = -1;
-      plan_mode[n]   = MODE_FREE;
-      plan_zero[n]   = 1'b0;
+      plan_mode[n]   = zero_traffic ? MODE_CHECK : in_window ? MODE_SHAPE : MODE_FREE;
+      plan_zero[n]   = zero_traffic;
       plan_tone[n]   = 1'b0;
       plan_count[n]  = shadow_count;
       plan_delay[n]  = shadow_delay;
       plan_period[n] = shadow_period;
-      plan_armed[n]  = 1'b0;
+      plan_armed[n]  = zero_traffic;
     end
 
     edge_index    = 0;
@@ -412,6 +439,7 @@ module orbit_das_tb;
         if (gate == 0) begin
           gate0_time[current_pulse]     = $realtime;
           gate0_launched[current_pulse] = 1'b1;
+          if ($realtime - ADC_LAUNCH_NS < whole_from) plan_either[current_pulse] = 1'b1;
         end
         if (plan_case[current_pulse] >= 0)
           sample = in_mem[case_base[plan_case[current_pulse]] + gate];
@@ -651,11 +679,32 @@ module orbit_das_tb;
     for (int p = first + 1; p <= last; p++) arm_next(p, mode, decoy);
   endtask
 
+  // A pulse that may be absent is settled once a later pulse has opened on
+  // the link, or long after its gate 0.
+  function automatic bit settled(input int n);
+    if (plan_mode[n] == MODE_FREE || link_done[n]) return 1'b1;
+    if (!plan_either[n]) return 1'b0;
+    for (int m = n + 1; m < trig_count; m++)
+      if (link_seen[m]) return 1'b1;
+    return gate0_launched[n] && $realtime > gate0_time[n] + SETTLE_NS;
+  endfunction
+
+  // The pulse at a release edge must be settled before the next reset
+  task automatic expect_release_pulse(input int n, input string what);
+    while (!link_done[n] && !overtaken(n)) @(posedge adc_clk);
+    if (link_done[n])
+      $display("%s: pulse %0d arrived whole", what, n);
+    else if (plan_either[n] && !link_seen[n])
+      $display("%s: pulse %0d absent", what, n);
+    else
+      fail($sformatf("%s: pulse %0d, %0d of %0d gates arrived", what, n, link_received[n], plan_count[n]));
+  endtask
+
   // Wait until every armed pulse has passed the link
   task automatic drain();
     while (pending_valid) @(posedge adc_clk);
     for (int n = 0; n < trig_count; n++)
-      while (plan_mode[n] != MODE_FREE && !link_done[n]) @(posedge adc_clk);
+      while (!settled(n)) @(posedge adc_clk);
   endtask
 
   function automatic realtime next_trig_time(input int ahead);
@@ -666,15 +715,58 @@ module orbit_das_tb;
   // Reset windows
   // ===========================================================================
 
+  // A later pulse on the link means that pulse n will not arrive any more
+  function automatic bit overtaken(input int n);
+    for (int m = n + 1; m < trig_count; m++)
+      if (link_seen[m]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic open_window();
     window_active = 1'b1;
-    for (int n = 0; n < trig_count; n++)
-      if (!link_done[n]) plan_mode[n] = MODE_FREE;
+    whole_from    = 1.0e15;
+    for (int n = 0; n < trig_count; n++) begin
+      if (link_done[n]) continue;
+      if (plan_mode[n] != MODE_FREE && !plan_either[n] && overtaken(n))
+        fail($sformatf("pulse %0d: %0d of %0d gates arrived before the next reset",
+                       n, link_received[n], plan_count[n]));
+      plan_mode[n] = MODE_FREE;
+    end
   endtask
 
   task automatic close_window();
     window_active = 1'b0;
-    hold_until    = $realtime + window_margin;
+  endtask
+
+  function automatic realtime adc_edge_after(input realtime t);
+    real edges;
+
+    edges = $floor((t - ADC_FIRST_NS) / ADC_NS) + 1.0;
+    return ADC_FIRST_NS + edges * ADC_NS;
+  endfunction
+
+  // Release a soft reset with the last data bit at t_bit. Gate 0 of a pulse
+  // launched before the release edge of the domain may arrive whole or not
+  // at all. After an adc reset the first pulse starts at edge 3 of adc_clk
+  // counted from the first edge after the register file clears the bit.
+  task automatic release_at(input realtime t_bit, input logic [15:0] value, input logic [15:0] reset_bit);
+    case (reset_bit)
+      CONTROL_CORE_RESET: whole_from = adc_edge_after(t_bit) + real'(CORE_WHOLE_EDGE - 1) * ADC_NS;
+      CONTROL_LINK_RESET: whole_from = adc_edge_after(t_bit) + real'(LINK_WHOLE_EDGE - 1) * ADC_NS;
+      default:            whole_from = 0.0;
+    endcase
+    if (reset_bit == CONTROL_ADC_RESET && (value & CONTROL_RUN) != 0) begin
+      either_next = shadow_delay < ADC_WHOLE_DELAY;
+      fork
+        begin
+          wait_until(t_bit);
+          repeat (3) @(posedge core_clk);
+          @(posedge adc_clk);
+          adc_start_time = $realtime + real'(ADC_START_EDGE) * ADC_NS;
+        end
+      join_none
+    end
+    control_at(t_bit, value, 1'b0);
   endtask
 
   // Write CONTROL so that its last data bit is sampled at t_bit. A reset
@@ -1009,7 +1101,6 @@ module orbit_das_tb;
     real     extra;
 
     window_consumes = reset_bit == CONTROL_LINK_RESET;
-    window_margin   = reset_bit == CONTROL_ADC_RESET ? 0.0 : RESET_MARGIN_NS;
     run_case(0, 2, MODE_CHECK, 1'b0);
 
     // the link lags the ADC by the measured latency of pulse 0
@@ -1028,7 +1119,7 @@ module orbit_das_tb;
         begin
           control_at(t_bit, CONTROL_RUN | reset_bit, 1'b1);
           expect_register(REG_STATUS, 16'h0004, "link reset");
-          control_at(release_time(2000.0), CONTROL_RUN, 1'b0);
+          release_at(release_time(2000.0), CONTROL_RUN, reset_bit);
           expect_register(REG_STATUS, 16'h0000, "after link reset");
           link_reset_done = 1'b1;
         end
@@ -1036,6 +1127,7 @@ module orbit_das_tb;
       for (int p = 3; p < case_pulses; p++) arm_next(p, MODE_CHECK, 1'b0);
       while (!link_reset_done) @(posedge adc_clk);
       drain();
+      release_edges(reset_bit);
       return;
     end
 
@@ -1050,17 +1142,99 @@ module orbit_das_tb;
       // the pulse, so the release and the next pulse both clear the seeding
       // and both pulses replay case pulse 0.
       wait_until($realtime + 2000.0);
-      control_at($realtime + WRITE_LAST_BIT_NS + 1.0, CONTROL_RUN | CONTROL_CLEAR, 1'b0);
+      release_at($realtime + WRITE_LAST_BIT_NS + 1.0, CONTROL_RUN | CONTROL_CLEAR, reset_bit);
       expect_register(REG_STATUS, 16'h0000, "after adc reset");
       force_clear = 1'b1;
       arm_next(0, MODE_CHECK, 1'b0);
       force_clear = 1'b0;
       arm_next(1, MODE_SHAPE, 1'b0);
     end else begin
-      control_at(release_time(2000.0), CONTROL_RUN, 1'b0);
+      release_at(release_time(2000.0), CONTROL_RUN, reset_bit);
       expect_register(REG_STATUS, 16'h0000, "after core reset");
       for (int p = 1; p < case_pulses; p++) arm_next(p, MODE_CHECK, 1'b0);
     end
+    drain();
+    release_edges(reset_bit);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Release edges
+  // -------------------------------------------------------------------------
+
+  // Zero pulses from here on, so that any pulse that arrives can be checked
+  // whatever the lanes hold
+  task automatic start_zero_traffic();
+    shadow_control = 16'h0000;
+    spi_write(REG_CONTROL, shadow_control);
+    run_stopped = 1'b1;
+    drain();
+    set_register(REG_GATE_COUNT, ZERO_GATES, 1'b0);
+    set_register(REG_PULSE_PERIOD, ZERO_PERIOD, 1'b0);
+    set_register(REG_GAUGE, 32, 1'b0);
+    zero_traffic   = 1'b1;
+    shadow_control = CONTROL_RUN;
+    spi_write(REG_CONTROL, shadow_control);
+    while (trig_count == 0 || !gate0_launched[trig_count - 1]) @(posedge adc_clk);
+  endtask
+
+  // One soft reset asserted in mid-traffic and released so that gate 0 of a
+  // pulse is launched exactly at adc_clk edge edge_number after the release.
+  // Edge 1 is the first edge after the last data bit. For the adc reset,
+  // edge_number is the GATE_DELAY of the first pulse after the release.
+  task automatic release_round(input logic [15:0] reset_bit, input int edge_number);
+    realtime t_bit;
+    realtime t_gate0;
+    int      target;
+
+    // An adc reset goes in just after a gate window, while the pulse is in
+    // the core. A pulse that it cut would stay in the buffer until the next
+    // pulse pushed it out, and then share the link with it.
+    if (reset_bit == CONTROL_ADC_RESET)
+      control_at(mid_pulse_time(real'(shadow_count / 2 + 4) * ADC_NS), CONTROL_RUN | reset_bit, 1'b1);
+    else
+      control_at(mid_pulse_time(0.0), CONTROL_RUN | reset_bit, 1'b1);
+
+    if (reset_bit == CONTROL_ADC_RESET) begin
+      set_register(REG_GATE_DELAY, edge_number, 1'b0);
+      target = trig_count;
+      release_at($realtime + 1000.0 + WRITE_LAST_BIT_NS, CONTROL_RUN, reset_bit);
+      while (trig_count <= target + 1) @(posedge adc_clk);
+      expect_release_pulse(target, $sformatf("adc reset, GATE_DELAY %0d", edge_number));
+      return;
+    end
+
+    for (int ahead = 1; ahead < 8; ahead++) begin
+      t_gate0 = next_trig_time(ahead) + real'(shadow_delay) * ADC_NS;
+      t_bit   = t_gate0 - real'(edge_number - 1) * ADC_NS - ADC_NS / 2.0;
+      if (t_bit - WRITE_LAST_BIT_NS > $realtime + 2000.0) break;
+    end
+    target = trig_count + int'((t_gate0 - real'(shadow_delay) * ADC_NS - trig_time[trig_count - 1]) /
+                               (real'(shadow_period) * ADC_NS)) - 1;
+    release_at(t_bit, CONTROL_RUN, reset_bit);
+    while (trig_count <= target + 2) @(posedge adc_clk);
+    t_gate0 = adc_edge_after(t_bit) + real'(edge_number - 1) * ADC_NS;
+    if (!gate0_launched[target] || gate0_time[target] - ADC_LAUNCH_NS < t_gate0 - 1.0 ||
+        gate0_time[target] - ADC_LAUNCH_NS > t_gate0 + 1.0)
+      fail($sformatf("bench: pulse %0d missed release edge %0d", target, edge_number));
+    expect_release_pulse(target, $sformatf("%s reset, gate 0 at release edge %0d",
+                                           reset_bit == CONTROL_CORE_RESET ? "core" : "link", edge_number));
+  endtask
+
+  // The first release edge that must deliver a whole pulse, and the edge
+  // before it, where the pulse may also be absent
+  task automatic release_edges(input logic [15:0] reset_bit);
+    int whole_edge;
+
+    window_consumes = 1'b0;
+    start_zero_traffic();
+    case (reset_bit)
+      CONTROL_CORE_RESET: whole_edge = CORE_WHOLE_EDGE;
+      CONTROL_LINK_RESET: whole_edge = LINK_WHOLE_EDGE;
+      default:            whole_edge = ADC_WHOLE_DELAY;
+    endcase
+    release_round(reset_bit, whole_edge);
+    release_round(reset_bit, whole_edge - 1);
+    zero_traffic = 1'b0;
     drain();
   endtask
 
@@ -1165,7 +1339,6 @@ module orbit_das_tb;
     int parity;
 
     window_consumes = 1'b0;
-    window_margin   = RESET_MARGIN_NS;
     run_case(0, 1, MODE_CHECK, 1'b0);
     parity = -1;
 
@@ -1185,7 +1358,7 @@ module orbit_das_tb;
       write_adc_settings(0, 1'b0);
       write_core_settings(0, 1'b0);
       set_pending(0, MODE_CHECK, 1'b0);
-      control_at(release_time(2000.0), CONTROL_RUN, 1'b0);
+      release_at(release_time(2000.0), CONTROL_RUN, CONTROL_CORE_RESET);
       expect_register(REG_STATUS, 16'h0000, "after core reset");
       expect_register(REG_CONTROL, CONTROL_RUN, "after core reset");
       arm_next(1, MODE_CHECK, 1'b0);
@@ -1197,29 +1370,56 @@ module orbit_das_tb;
     end
   endtask
 
-  // rst_n in mid-traffic
-  task automatic test_reset_pin();
-    realtime t_reset;
+  // rst_n in mid-traffic, with a write of GATE_COUNT whose first SCLK edge
+  // comes SPI_FIRST_NS after the release, or one SPI cycle earlier
+  task automatic pin_reset(input bit early);
+    realtime     t_release;
+    realtime     t_first;
+    logic [39:0] received;
 
-    window_consumes = 1'b0;
-    window_margin   = RESET_MARGIN_NS;
-    run_case(0, 1, MODE_CHECK, 1'b0);
-
-    t_reset = mid_pulse_time(0.0) + 3.3;
-    wait_until(t_reset);
+    wait_until(mid_pulse_time(0.0) + 3.3);
     open_window();
     adc_disturbed = 1'b1;
     rst_n = 1'b0;
     rst_fall_time = $realtime;
     pending_valid = 1'b0;
-    #(250.0);
-    rst_n = 1'b1;
+    t_release = $realtime + 250.0;
+    t_first   = t_release + SPI_FIRST_NS - (early ? SCLK_NS : 0.0);
+
+    while (spi_busy) #(SCLK_NS);
+    spi_busy = 1'b1;
+    fork
+      begin
+        wait_until(t_first - SCLK_NS / 2.0);
+        u_spi.transfer(24, {16'h0000, 1'b0, REG_GATE_COUNT, 16'(case_count[0])}, received);
+      end
+      begin
+        wait_until(t_release);
+        rst_n = 1'b1;
+      end
+    join
+    spi_busy = 1'b0;
     reset_shadows();
     close_window();
+    whole_from = 0.0;
+
+    if (early) begin
+      expect_register(REG_GATE_COUNT, 16'd4096, "write with its first SCLK edge before the rst_n release");
+    end else begin
+      expect_register(REG_GATE_COUNT, 16'(case_count[0]), "write with its first SCLK edge after the rst_n release");
+      shadow_count = case_count[0];
+    end
+  endtask
+
+  task automatic test_reset_pin();
+    window_consumes = 1'b0;
+    run_case(0, 1, MODE_CHECK, 1'b0);
+    pin_reset(1'b1);
+    run_case(0, 1, MODE_CHECK, 1'b0);
+    pin_reset(1'b0);
 
     expect_register(REG_ID, ID_VALUE, "first access after rst_n");
     expect_register(REG_CONTROL, 16'h0000, "reset value after rst_n");
-    expect_register(REG_GATE_COUNT, 16'd4096, "reset value after rst_n");
     expect_register(REG_GAUGE, 16'd8, "reset value after rst_n");
     expect_register(REG_DROPPED, 16'h0000, "reset value after rst_n");
 
@@ -1276,6 +1476,12 @@ module orbit_das_tb;
     for (int n = 0; n < trig_count; n++) begin
       if (plan_mode[n] == MODE_FREE) continue;
       checked++;
+      if (plan_either[n] && !link_seen[n]) begin
+        $display("pulse %0d: absent, as allowed before the release edge", n);
+        continue;
+      end
+      if (plan_either[n] && link_done[n])
+        $display("pulse %0d: whole, as allowed before the release edge", n);
       if (!link_done[n])
         fail($sformatf("pulse %0d: %0d of %0d gates arrived", n, link_received[n], plan_count[n]));
       missing += plan_count[n] - link_received[n];

@@ -32,6 +32,7 @@ module elastic_buffer (
   logic       wr_request;
   logic       wr_acknowledge;
   logic       wr_open;
+  logic       wr_hold;
   logic [9:0] wr_ptr;
   logic [9:0] wr_gray;
   logic [9:0] written_pulses;
@@ -49,7 +50,8 @@ module elastic_buffer (
     .peer_acknowledge (rd_acknowledge),
     .request          (wr_request),
     .acknowledge      (wr_acknowledge),
-    .open             (wr_open)
+    .open             (wr_open),
+    .hold_pointers    (wr_hold)
   );
 
   flush_handshake u_rd_flush (
@@ -59,7 +61,8 @@ module elastic_buffer (
     .peer_acknowledge (wr_acknowledge),
     .request          (rd_request),
     .acknowledge      (rd_acknowledge),
-    .open             (rd_open)
+    .open             (rd_open),
+    .hold_pointers    ()
   );
 
   // ---------------------------------------------------------------------------
@@ -177,20 +180,33 @@ module elastic_buffer (
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr         <= '0;
-      wr_gray        <= '0;
       written_pulses <= '0;
-      written_gray   <= '0;
     end else if (!wr_open) begin
       wr_ptr         <= '0;
-      wr_gray        <= '0;
       written_pulses <= '0;
-      written_gray   <= '0;
     end else if (write) begin
-      wr_ptr  <= wr_ptr_next;
-      wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+      wr_ptr <= wr_ptr_next;
       if (word_data[54]) begin
         written_pulses <= written_next;
-        written_gray   <= written_next ^ (written_next >> 1);
+      end
+    end
+  end
+
+  // The soft reset leaves the published pointers alone, so that the link
+  // side never reads stale words before it has closed.
+  always_ff @(posedge wr_clk or negedge wr_count_rst_n) begin
+    if (!wr_count_rst_n) begin
+      wr_gray      <= '0;
+      written_gray <= '0;
+    end else if (!wr_open) begin
+      if (!wr_hold) begin
+        wr_gray      <= '0;
+        written_gray <= '0;
+      end
+    end else if (write) begin
+      wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+      if (word_data[54]) begin
+        written_gray <= written_next ^ (written_next >> 1);
       end
     end
   end

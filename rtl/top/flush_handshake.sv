@@ -9,7 +9,8 @@ module flush_handshake (
   input  wire  peer_acknowledge,
   output logic request,
   output logic acknowledge,
-  output logic open
+  output logic open,
+  output wire  hold_pointers
 );
 
   logic peer_request_sync;
@@ -45,6 +46,11 @@ module flush_handshake (
       end
     end
   end
+
+  // The pointers that the peer synchronizes must not move while the peer
+  // may still be open, so they are cleared only at the edge that drops the
+  // request, when the peer has acknowledged it.
+  assign hold_pointers = request & ~(armed & peer_acknowledge_sync);
 
   // Answer to the peer, once the pointers here are cleared
   always_ff @(posedge clk or negedge rst_n) begin

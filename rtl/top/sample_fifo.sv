@@ -40,6 +40,7 @@ module sample_fifo (
   logic             wr_request;
   logic             wr_acknowledge;
   logic             wr_open;
+  logic             wr_hold;
   logic [4:0]       wr_ptr;
   logic [4:0]       wr_gray;
   logic [4:0]       rd_gray_sync;
@@ -67,7 +68,8 @@ module sample_fifo (
     .peer_acknowledge (rd_acknowledge),
     .request          (wr_request),
     .acknowledge      (wr_acknowledge),
-    .open             (wr_open)
+    .open             (wr_open),
+    .hold_pointers    (wr_hold)
   );
 
   sync_2ff #(.WIDTH(5)) u_rd_gray_sync (
@@ -86,20 +88,31 @@ module sample_fifo (
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr     <= '0;
-      wr_gray    <= '0;
       wr_aligned <= 1'b0;
     end else if (!wr_open) begin
       wr_ptr     <= '0;
-      wr_gray    <= '0;
       wr_aligned <= 1'b0;
     end else begin
       if (wr_offered) begin
         wr_aligned <= 1'b1;
       end
       if (wr_push) begin
-        wr_ptr  <= wr_ptr_next;
-        wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+        wr_ptr <= wr_ptr_next;
       end
+    end
+  end
+
+  // The soft reset leaves the published pointer alone, so that the core
+  // side never reads stale entries before it has closed.
+  always_ff @(posedge wr_clk or negedge wr_count_rst_n) begin
+    if (!wr_count_rst_n) begin
+      wr_gray <= '0;
+    end else if (!wr_open) begin
+      if (!wr_hold) begin
+        wr_gray <= '0;
+      end
+    end else if (wr_push) begin
+      wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
     end
   end
 
@@ -172,7 +185,8 @@ module sample_fifo (
     .peer_acknowledge (wr_acknowledge),
     .request          (rd_request),
     .acknowledge      (rd_acknowledge),
-    .open             (rd_open)
+    .open             (rd_open),
+    .hold_pointers    ()
   );
 
   sync_2ff #(.WIDTH(5)) u_wr_gray_sync (
