@@ -188,6 +188,110 @@ proc report_stage {name} {
         -fields {fanout capacitance slew} -digits 3 > $::report_dir/$name.hold_paths.rpt
 }
 
+# check_antennas sees none of the SRAM's own metal between an input pin and
+# its latch, which the kit's deck counts: on the nets of run L2 the deck
+# read 203 to 206 where check_antennas read 140 to 166. Every SRAM input
+# net whose cumulative ratio passes sram_antenna_ratio gets a diode on a
+# free site beside its first SRAM pin, outside the halo, so that no other
+# cell moves. The nets that got one are returned.
+set sram_diodes 0
+proc protect_sram_inputs {} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_cell]
+    set site   [[lindex [$block getRows] 0] getSite]
+    set width  [$master getWidth]
+
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^sram_diode_(\d+)$} [$inst getName] -> number]} {
+            set ::sram_diodes [expr {max($::sram_diodes, $number)}]
+        }
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [list [[$row getBBox] yMin] [[$row getBBox] xMin] [[$row getBBox] xMax] [$row getOrient]]
+    }
+
+    set done [dict create]
+    set protected {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [dict exists $done [$net getName]]} {
+                continue
+            }
+            dict set done [$net getName] 1
+            utl::teeStringBegin
+            check_antennas -net [$net getName] -verbose
+            set text [utl::teeStringEnd]
+            set worst 0.0
+            foreach {line ratio} [regexp -all -inline \
+                {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+200\.00 \(Cumulative area\)} $text] {
+                set worst [expr {max($worst, $ratio)}]
+            }
+            if {$worst <= $::sram_antenna_ratio} {
+                continue
+            }
+
+            # Nearest free site outside the halo, row by row
+            lassign [$pin getAvgXY] found x y
+            set offset [ord::microns_to_dbu $::macro_halo]
+            set below [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+            set wanted [expr {$below ? [$box yMin] - $offset : [$box yMax] + $offset}]
+            set spot {}
+            foreach row [lsort -integer -index 0 [lmap row $rows {
+                    lassign $row row_y
+                    if {$below ? $row_y + [$master getHeight] > $wanted : $row_y < $wanted} continue
+                    list [expr {abs($row_y - $wanted)}] {*}$row}]] {
+                lassign $row distance row_y row_x0 row_x1 orient
+                set step [$site getWidth]
+                set base [expr {$row_x0 + (($x - $row_x0) / $step) * $step}]
+                for {set k 0} {$k < 200 && $spot eq ""} {incr k} {
+                    foreach candidate [list [expr {$base + $k * $step}] [expr {$base - $k * $step}]] {
+                        if {$candidate < $row_x0 || $candidate + $width > $row_x1} {
+                            continue
+                        }
+                        set clear 1
+                        foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+                            if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                                set clear 0
+                                break
+                            }
+                        }
+                        if {$clear} {
+                            set spot [list $candidate $row_y $orient]
+                            break
+                        }
+                    }
+                }
+                if {$spot ne ""} {
+                    break
+                }
+            }
+            if {$spot eq ""} {
+                utl::error FLW 910 "no free site for a diode on [$net getName]"
+            }
+            lassign $spot spot_x spot_y orient
+            set diode [odb::dbInst_create $block $master sram_diode_[incr ::sram_diodes]]
+            $diode setOrient $orient
+            $diode setLocation $spot_x $spot_y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            dict lappend taken $spot_y [list $spot_x [expr {$spot_x + $width}]]
+            utl::report [format "SRAM input diode on %s, cumulative ratio %.1f" [$net getName] $worst]
+            lappend protected $net
+        }
+    }
+    return $protected
+}
+
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     puts "stage $name saved after [expr {[clock seconds] - $::stage_start}] s"

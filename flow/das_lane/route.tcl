@@ -19,6 +19,24 @@ set route_arguments [list \
 
 detailed_route {*}$route_arguments
 
+# SRAM inputs judged again on the routed wires
+set round 0
+while {$round < $antenna_rounds} {
+    global_route -start_incremental
+    set nets [protect_sram_inputs]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    if {[llength $nets] == 0} {
+        break
+    }
+    detailed_route {*}$route_arguments
+    incr round
+}
+
 # Antenna rounds
 # Each diode added after detailed routing costs another pass of the router,
 # so the rounds stop as soon as check_antennas is clean.
@@ -28,6 +46,7 @@ while {[check_antennas] && $round < $antenna_rounds} {
     detailed_route {*}$route_arguments
     incr round
 }
+
 check_antennas -report_file $report_dir/5_2_route.antenna.rpt
 
 set markers 0

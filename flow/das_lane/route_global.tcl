@@ -75,6 +75,9 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.conges
 # Antennas
 # ---------------------------------------------------------------------------
 repair_antennas $antenna_cell -iterations $antenna_rounds
+global_route -start_incremental
+protect_sram_inputs
+global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_grt.antenna.rpt
 

@@ -158,6 +158,10 @@ set congestion_rounds   50
 set antenna_cell        sg13g2_antennanp
 set antenna_rounds      5
 
+# SRAM input nets get a diode from this cumulative ratio on, which leaves
+# room for the SRAM's own metal (up to 63 in run L2) under the limit of 200.
+set sram_antenna_ratio  120.0
+
 # Plain fill only: the kit's decap cells can break M1.b.
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
