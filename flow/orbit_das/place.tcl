@@ -49,6 +49,86 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Link chains
+# ---------------------------------------------------------------------------
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [[$row getBBox] yMin] $row]
+}
+set rows [lmap entry [lsort -integer -decreasing -index 0 $rows] {lindex $entry 1}]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![$inst isBlock] && [[$inst getBBox] yMax] > [[[lindex $rows 8] getBBox] yMin]} {
+    lappend taken [$inst getBBox]
+  }
+}
+
+# The first free site at or east of x in the row, within link_chain_reach
+proc free_site {row master x} {
+  set origin [[$row getBBox] xMin]
+  set y      [[$row getBBox] yMin]
+  set x [expr {$origin + (($x - $origin) / $::site_width) * $::site_width}]
+  set limit [expr {$x + [ord::microns_to_dbu $::link_chain_reach]}]
+  while {$x <= $limit} {
+    set right [expr {$x + [$master getWidth]}]
+    set clear 1
+    foreach box $::taken {
+      if {$x < [$box xMax] && $right > [$box xMin] && $y < [$box yMax] && $y + [$master getHeight] > [$box yMin]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+    incr x $::site_width
+  }
+  utl::error FLW 75 "no free site for [$master getName] near [ord::dbu_to_microns $x] um"
+}
+
+set chains 0
+foreach driver [$block getInsts] {
+  if {![regexp {^(u_link_framer\.g_pin\\\[\d+\\\]\.)u_driver\.u_buffer$} [$driver getName] -> prefix]} {
+    continue
+  }
+  set pad ""
+  foreach pin [[[$driver findITerm X] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$pin getInst] getMaster] getName]]} {
+      set pad [$pin getInst]
+    }
+  }
+  if {$pad eq ""} {
+    utl::error FLW 76 "[$driver getName] drives no pad"
+  }
+  set cells [list $driver]
+  for {set stage 6} {$stage >= 0} {incr stage -1} {
+    lappend cells [$block findInst "${prefix}u_delay.g_stage\\\[$stage\\\].u_delay"]
+  }
+  lappend cells [$block findInst "${prefix}u_ddr.u_xor"]
+  if {"NULL" in $cells} {
+    utl::error FLW 77 "the chain of ${prefix} is not complete"
+  }
+
+  set west [[$pad getBBox] xMin]
+  foreach inst $cells step {0 1 2 3 4 5 6 7 8} {
+    set row [lindex $rows [expr {max($step - 1, 0)}]]
+    set column [lindex $link_chain_columns [expr {$step % 2}]]
+    set x [free_site $row [$inst getMaster] [expr {$west + [ord::microns_to_dbu $column]}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken [$inst getBBox]
+  }
+  incr chains
+}
+if {$chains != 9} {
+  lappend failures "$chains link chains placed, 9 planned"
+}
+utl::report "link chains placed: $chains"
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 set start [clock seconds]

@@ -170,6 +170,17 @@ set select_trim_pattern  u_link_framer.u_select_delay.*
 set ddr_half_pattern     {\.u_ddr\.}
 set fixed_cell_pattern   {\.u_delay\.|\.u_ddr\.u_xor$|u_clock_ddr\.u_mux$|\.u_(clock_)?driver\.u_buffer$|\.u_(select|clock)_delay\.|u_select_buffer\.u_buffer$}
 
+# Every link pin's XOR, delay chain and pad driver stand in one pattern
+# below its pad, the driver in the top row and the chain back down two
+# columns a row at a time, so that each stage drives the same wire on every
+# pin. Left to placement, the chains of run R8 spread over 132 to 486 um
+# and their delays over 0.25 ns at the slow corner, which the link window
+# paid for twice. The column pitch sets the stage load, and with it the
+# chain delay that holds the pins clear of the forwarded edge at the fast
+# corner.
+set link_chain_columns   {4.0 36.0}
+set link_chain_reach     20.0
+
 # Falling-edge sinks and buffer macro clocks
 set clock_inverter_cell  sg13g2_inv_4
 set inverter_reach       100.0
