@@ -149,6 +149,68 @@ with_scan_free {
   unset_case_analysis [get_ports $scan_mode_port]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports $scan_mode_port]
+
+  # repair_design strings buffers along a net's route, also where it crosses
+  # the lane column, and the legalizer cannot carry a buffer out of a hard
+  # blockage that large (run X1: two buffers on lane 3's scan inputs). Each
+  # buffer in a hard blockage goes to the nearest side of it that is clear
+  # of every blockage and macro.
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend keepouts [$blockage getBBox]
+    }
+  }
+  set obstacles $keepouts
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend obstacles [$inst getBBox]
+    }
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $keepouts {
+      if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set clamp_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+      set clamp_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+      set best {}
+      foreach {spot_x spot_y} [list [expr {[$box xMin] - $width}] $clamp_y [$box xMax] $clamp_y \
+                                   $clamp_x [expr {[$box yMin] - $height}] $clamp_x [$box yMax]] {
+        if {$spot_x < [$core xMin] || $spot_y < [$core yMin]
+            || $spot_x + $width > [$core xMax] || $spot_y + $height > [$core yMax]} {
+          continue
+        }
+        set clear 1
+        foreach other $obstacles {
+          if {$spot_x + $width > [$other xMin] && $spot_x < [$other xMax]
+              && $spot_y + $height > [$other yMin] && $spot_y < [$other yMax]} {
+            set clear 0
+            break
+          }
+        }
+        set distance [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+        if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $spot_x $spot_y]
+        }
+      }
+      if {$best ne ""} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+      }
+      break
+    }
+  }
+  utl::report "repair buffers moved out of hard blockages: $moved"
+
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share -verbose
   with_shift_clock {
