@@ -649,10 +649,8 @@ output pads raise their pin more slowly than they lower it. Since the pins
 are launched by registers, the timer credits the clock path shared by data
 and forwarded clock, which a clock-selected mux would not earn. The chain
 must place each bit inside the 1.0 to 6.0 ns window after the forwarded
-edge that the output budget leaves. An ECO estimate on the layout of run R2
-gives setup slacks of +0.604 ns slow, +2.256 ns typical and +3.152 ns fast,
-and hold slacks of +2.064, +0.886 and +0.142 ns (section 8.9).
-The capture registers and the link registers other than the DDR cells'
+edge that the output budget leaves. Section 9.1 gives the budget of that
+window. The capture registers and the link registers other than the DDR cells'
 stay within 0.4 ns of their domain's mean clock arrival.
 
 Because of the same input pad, the falling-edge capture registers and the
@@ -680,6 +678,53 @@ the pin, so that the long net becomes a branch net and is routed again on
 the clock layers. A buffer macro clock pin of the core tree that leads the
 register mean by more than 0.15 ns gets delay cells until it lands within
 0.10 ns of it. The hold repair runs after this trim.
+
+9.1 Link window budget
+----------------------
+
+Each link pin may change from 1.0 ns to 6.0 ns after the forwarded edge
+that opens its half of the cycle, so the window is 5.0 ns wide. The
+following table splits the worst setup and hold slack of the link pins at
+each corner of run R8 into the offset from the forwarded edge to the data
+edge at the pins, taken without derate, the clock uncertainty, and the
+derate that the reconvergence credit leaves. Setup slack is 6.0 ns less
+the offset, the uncertainty and the derate, and hold slack is the offset
+less 1.0 ns, the uncertainty and the derate. The pad column is the data
+pad's delay less the forwarded clock pad's, which is part of the offset,
+and the edges give the data and clock edge at their pads (r rising, f
+falling). ``scripts/link_budget.py`` writes the table from a sign-off
+run's timing reports.
+
+======  =====  ================  =======  =========  =====  ===========  ======  ======
+Corner  Check  Pin               Offset   Pad        Edges  Uncertainty  Derate  Slack
+======  =====  ================  =======  =========  =====  ===========  ======  ======
+slow    setup  ``link_data[0]``  4.791    -0.002     r r    0.600        0.593   +0.017
+slow    hold   ``link_data[2]``  3.561    -0.002     f f    0.050        0.511   +2.000
+typ     setup  ``link_data[0]``  3.043    -0.001     r r    0.600        0.358   +2.000
+typ     hold   ``link_data[2]``  2.209    -0.005     f f    0.050        0.273   +0.886
+fast    setup  ``link_data[1]``  2.122    +0.321     r f    0.600        0.247   +3.031
+fast    hold   ``link_frame``    1.503    -0.328     f r    0.050        0.235   +0.218
+======  =====  ================  =======  =========  =====  ===========  ======  ======
+
+Most of the offset is the delay chain, whose delay follows the corner as
+every cell's does, so the offset moves from 1.50 ns at the fast corner to
+4.79 ns at the slow one. That spread of 3.29 ns, the uncertainty of
+0.65 ns and the derate of 0.83 ns leave 0.235 ns of the 5.0 ns window.
+The forwarded clock's own path is short and adds little. At the fast
+corner a falling data pin leaves its pad 0.33 ns sooner than the rising
+clock pin, which costs hold there, and the slow corner sees no such
+difference because both pins rise.
+
+In run R8 the nine pins did not share one offset. Placement had spread
+their chains over 132 to 486 um of wire, so at the slow corner the chain
+delays ranged over 0.25 ns (4.41 to 4.66 ns) and at the fast corner over
+0.07 ns. The pin with the slowest chain (``link_data[0]``) set the setup
+slack and pins with fast chains set the hold slack, so the window lost
+the whole mismatch. Each pin on its own had between 0.30 and 0.50 ns of
+the window left. From run R9 on, the XOR, the chain and the pad driver of
+every pin stand in one pattern below the pin's pad, so that each stage
+drives the same wire, and the pitch of the pattern keeps the chain delay
+at the fast corner no shorter than that of the fastest chain of R8.
 
 10. Scan
 ========
