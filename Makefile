@@ -121,11 +121,15 @@ handoff:
 # ---------------------------------------------------------------------------
 # Sign-off of every level, lane first, and the project's own checks
 # ---------------------------------------------------------------------------
+# A release build passes SIGNOFF_FLAGS=--release, so that both levels are
+# judged by the release bars in the same build.
+SIGNOFF_FLAGS ?=
+
 signoff-lane: lane-route lane-views
-	signoff run signoff/das_lane.toml
+	signoff run signoff/das_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane top-gds
-	signoff run signoff/orbit_das.toml
+	signoff run signoff/orbit_das.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top
 
