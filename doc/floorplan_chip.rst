@@ -5,23 +5,29 @@
 8. Chip floorplan
 =================
 
-``orbit_das`` is a pad-limited die of 2,908.00 x 4,728.78 um. Its width is
-set by the 28 pads of the south edge and its height by the column of the
-four lanes, which stands against the east side of the core with lane 0 at
-the south. A strip of standard cells about 560 um wide runs along the west
-side of the core, between the lanes' ports and the ADC pads. The two
-elastic-buffer macros sit in a band above lane 3, under the link pads, and
-a 100 um band along the south edge takes the core clock from the southeast
-pad. The numbers below are set in ``flow/orbit_das/plan.tcl`` and measured
-on run T1 (section 8.6).
+``orbit_das`` is a pad-limited die of 2,908.00 x 4,244.94 um. Its width is
+set by the 28 pads of the south edge and its height by the column of four
+lanes, which stands against the east side of the core with lane 0 at the
+south. A strip of standard cells 557.36 um wide runs along the west side of
+the core, between the lanes' ports and the ADC pads. The two elastic-buffer
+macros sit in a band above lane 3, under the link pads, and a 100 um band
+along the south edge takes the core clock from the southeast pad.
+
+The numbers are set in ``flow/orbit_das/plan.tcl`` and
+``flow/orbit_das/floorplan.tcl``. Every table in this section that gives
+a measured figure names its run. Runs C6 and R8 are builds of the same
+design, and C6 reproduced every figure that R8 recorded, so the databases
+of C6 stand for those of R8.
 
 8.1 Die and core
 ----------------
 
-Each pad is 80 um wide and 180 um deep, and a bond pad of 70 x 70 um and a
+Each pad is 80 um wide and 180 um deep. A bond pad of 70 x 70 um and a
 seal ring of 70 um lie outside it, so the pads' inner edge is 320 um from
 the die edge. The core starts 40 um further in, which leaves room for the
-core ring. The following table derives the die and the core.
+core ring. The following table derives the die and the core. The figures
+match the die area table of section 12 and were measured on
+``3_pdn.odb`` of run C6.
 
 =====================  ===============  ===================================================
 Item                   Value            Derivation
@@ -29,30 +35,39 @@ Item                   Value            Derivation
 Pad pitch              81 um            80 um pad + 1 um I/O filler
 Pads, south edge       28               24 signal + 4 supply, every slot filled
 Die width              2,908.00 um      2 x 320 + 28 x 81
-Core, x                360.00 to        40 um in from the pads, 4,558 sites of 0.48 um
-                       2,547.84 um
-Core height            4,003.02 um      100 south band + 4 x 850 lanes + 3 x 40 channels
-                                        + 40 + 219.77 macros + 120 framer band,
-                                        up to 1,059 rows of 3.78 um
+Core, x                360.00 to        40 um in from the pads, 2,187.36 um wide
+                       2,547.36 um      (4,557 sites of 0.48 um)
+Core height            3,519.18 um      100 south band + 4 x 729.04 lanes + 3 x 40
+                                        channels + 40 + 219.77 macros + 120 framer
+                                        band = 3,515.93, up to 931 rows of 3.78 um
 Core, y                362.88 to        360 up to the row grid
-                       4,365.90 um
-Die height             4,728.78 um      core height + 2 x 362.88
-Top strip              557.84 um        core width - 1,620 lane - 10 halo
-Slots, west and east   50               (4,728.78 - 640) / 81, 30 and 5 used
-Slots, north           28               14 used
+                       3,882.06 um
+Die height             4,244.94 um      core height + 2 x 362.88
+Die area               12,344,286 um2   2,908.00 x 4,244.94
+Top strip              557.36 um        927.36 lane edge - 10 halo - 360.00
+Slots, west and east   44               (4,244.94 - 640) / 81, 30 and 5 used
+Slots, south, north    28               28 and 14 used
 =====================  ===============  ===================================================
+
+``floorplan.tcl`` rounds the core width down to a multiple of 1.44 um,
+the width of ``sg13g2_inv_1``, which it reads as its site step. The core
+therefore ends at x 2,547.36 um, 360.64 um from the die's east edge
+against 360.00 um on the west, where 0.48 um steps would have left
+360.16 um.
 
 8.2 Pad ring
 ------------
 
-Slot k of an edge starts 320.5 + 81 k um from the die corner, so that an
-I/O filler of at least 1 um stands between any two pads. Some supply pads
-of the kit break its rules where they abut another pad, and the filler
-avoids that. Signal pads are found through the port's net on their ``pad``
-pin, and supply pads by instance name (``u_pad_vdd_north`` and so on). A pad
-of the netlist that has no slot stops the floorplan. The following table
-gives the slots, south and north edges from west to east, west and east
-edges from south to north.
+Slot k of an edge starts at 321.0 + 81 k um from the die corner. The flow
+asks for 320.5 + 81 k um, and each pad lands on the next 1 um I/O site, so
+an I/O filler of at least 1 um stands between any two pads. Some supply
+pads of the kit break its rules where they abut another pad, and the
+filler avoids that. The last south pad abuts the southeast corner cell.
+Signal pads are found through the port's net on their ``pad`` pin, and
+supply pads by instance name (``u_pad_vdd_north`` and so on). A pad of the
+netlist that has no slot stops the floorplan. The following table gives
+the slots of run C6, south and north edges from west to east, west and
+east edges from south to north.
 
 ======  ========  ============================================================
 Edge    Slots     Pads
@@ -72,186 +87,196 @@ East    0 to 2    ``core_clk``, IOVDD, IOVSS
 East    24, 25    VDD, VSS
 ======  ========  ============================================================
 
-The ADC group fills the south half of the west edge with its clock in the
-middle, and the link group fills the west half of the north edge with the
-forwarded clock in the middle. Each output group has an IOVDD and IOVSS pad
-beside it. The ring is closed by four ``sg13g2_Corner`` cells and 222 I/O
-fillers, and the pads' supply rings are joined by abutment onto VDD, VSS,
-IOVDD and IOVSS. Every pad carries a ``bondpad_70x70`` centred on its outer
-edge, which also holds the block pin of its net.
+The ADC group takes the 25 west slots nearest the southwest corner, with
+``adc_clk`` in slot 12 (y 1,293 to 1,373 um). The middle of the west edge
+lies at y 2,122.47 um, so the centres of ``adc_data[21]`` to
+``adc_data[23]`` (y 2,143, 2,224 and 2,305 um) lie just north of it. The
+link group fills the west half of the north edge with the forwarded clock
+in its middle. Each output group has an IOVDD and an IOVSS pad beside it.
+
+The ring is closed by four ``sg13g2_Corner`` cells and 203 I/O fillers,
+and the pads' supply rings are joined by abutment onto VDD, VSS, IOVDD
+and IOVSS. Every one of the 77 pads carries a ``bondpad_70x70`` centred on
+its outer edge. The bond pad holds the terminal of its net, redrawn on
+TopMetal1 for a signal so that every signal net stays within the top's
+routing layers. Supply terminals stay on TopMetal2 with the grid.
 
 8.3 Core regions
 ----------------
 
-The lanes are placed R0, because their ports are all on their west edge and
-face the strip. Their y positions are moved up by up to 0.38 um so that the
-lane pins sit on the Metal3 tracks, which makes the channels 39.98 um. The
-buffer macros are mirrored about x, so that the pins on their bottom edge
-face north to the framer and the link pads. The following table gives the
-regions of the core.
+The lanes are placed R0, because their ports are all on their west edge
+(Metal3) and face the strip. ``place_macro`` lifts each lane by 0.32 to
+0.38 um onto the track grid of its pins, which makes the channels
+39.98 um. The buffer macros are mirrored about x, so that the pins on
+their bottom edge face north to the framer and the link pads. The
+following table gives the regions as measured on ``3_pdn.odb`` of run C6.
 
 ==============  ===============================  ===========================================
 Region          Extent (um)                      Content
 ==============  ===============================  ===========================================
 South band      y 362.88 to 463.26               core clock from the southeast pad, SPI
                                                  target, scan head and tail registers
-Lane column     x 927.84 to 2,547.84,            ``u_lane0`` at y 463.26, ``u_lane1`` at
-                y 463.26 to 3,983.20             1,353.24, ``u_lane2`` at 2,243.22,
-                                                 ``u_lane3`` at 3,133.20, pitch 889.98
-Top strip       x 360.00 to 917.84               ADC capture, FIFO and pulse timer to the
+Lane column     x 927.36 to 2,547.36,            ``u_lane0`` at y 463.26, ``u_lane1`` at
+                y 463.26 to 3,499.36             1,232.28, ``u_lane2`` at 2,001.30,
+                                                 ``u_lane3`` at 2,770.32, pitch 769.02
+Top strip       x 360.00 to 917.36               ADC capture, FIFO and pulse timer to the
                                                  south, distributor, reorder queues and
                                                  gauge along the lane ports, buffer write
                                                  side to the north
-North band      y 3,983.20 to 4,365.90           ``u_buf_hi`` at x 1,136.86 and ``u_buf_lo``
-                                                 at x 1,862.35, both at y 4,022.88, 40 um
-                                                 apart and flush with the east edge;
-                                                 framer and buffer read side in the
+North band      y 3,499.36 to 3,882.06           ``u_buf_hi`` at x 1,136.38 and ``u_buf_lo``
+                                                 at x 1,861.87, both at y 3,539.04, 40 um
+                                                 apart and flush with the core's east
+                                                 edge; framer and buffer read side in the
                                                  123.25 um above them
 ==============  ===============================  ===========================================
 
 The lane channels, the channel under the buffer macros and the gap between
-the macros hold no cells: rows are cut 10 um around every macro and a
-placement blockage covers the column from lane 0 up to the macros. No
+the macros hold no cells. Rows are cut 10 um around every macro, one
+placement blockage covers x 917.36 to 2,547.36 um from y 452.88 um up to
+the macros, and a second one covers the 40 um gap between them. No
 placement region is used. A region that held the distributor, queues and
-gauge at mid-height was tried and dropped, because global placement counted
-the macros of the whole core against the region's area and did not converge.
+gauge at mid-height was tried and dropped, because global placement
+counted the macros of the whole core against the region's area and did
+not converge.
 
 8.4 Power grid
 --------------
 
 A core ring on TopMetal1 and TopMetal2 lies in the band between the pads
 and the core and is joined to the supply rings of the pad cells all round.
-The lanes bring their own TopMetal1 straps as supply pins, so over the lanes
-the top has only TopMetal2 straps, with vias onto those pins (231 on VDD and
-264 on VSS for each lane). The following table gives the grid.
+The lanes bring their own TopMetal1 straps as supply pins, so over the
+lanes the top has only TopMetal2 straps, with vias onto those pins (189 on
+VDD and 198 on VSS for each lane in run C6). The following table gives the
+grid.
 
-=========  =====================  ========  ==========  ===========================
-Layer      Use                    Width     Pitch       Offset
-=========  =====================  ========  ==========  ===========================
-TopMetal1  core ring, west, east  10 um     5 um space  4.5 um outside the core
-TopMetal2  core ring, south,      10 um     5 um space  4.5 um outside the core
+=========  =====================  ========  ==========  ===================================
+Layer      Use                    Width     Pitch       Placement
+=========  =====================  ========  ==========  ===================================
+TopMetal1  core ring, west, east  10 um     5 um space  VSS 4.5 um outside the core, VDD
+                                                        outside it
+TopMetal2  core ring, south,      10 um     5 um space  as TopMetal1
            north
 Metal1     cell rails             0.44 um   3.78 um     row boundaries
-TopMetal1  straps, upright        2.2 um    75.6 um     13.6 um, cut over the lanes
-TopMetal2  straps, across         10 um     74.17 um    a quarter pitch off the lane
-                                                        edges
+TopMetal1  straps, upright        2.2 um    75.6 um     VSS from x 373.6, VDD 37.8 um east
+                                            per net     of it, cut over the lanes and macros
+TopMetal2  straps, across, in     10 um     76.90 um    VDD 10 um below VSS, one pair
+           pairs                            per pair    centred in each lane channel
 Metal5     buffer macro straps    3 um      20 um       5 um, over the macros only
-=========  =====================  ========  ==========  ===========================
+=========  =====================  ========  ==========  ===================================
 
-The TopMetal2 pitch is the lane pitch divided by 12, so every lane meets the
-straps at the same heights and none straddles a lane edge. The Metal5
-straps cross the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4
-and are joined up to TopMetal1. Signals route on Metal2 to TopMetal1 and
-supplies reach TopMetal2. The tracks on Metal1 to Metal5 are 0.48 um apart
-in x and 0.42 um in y.
+The TopMetal2 pitch is the lane pitch (769.02 um) divided by 10, so every
+lane meets the straps at the same heights and no strap straddles a lane
+edge. Each channel's rails then find both supplies on TopMetal2, which
+keeps ``pdngen`` from adding a narrowed stripe of its own there. Such a
+stripe broke the TopMetal2 spacing to a wide line (TM2.bR) in run R3. The
+Metal5 straps cross the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
+on Metal4 and are joined up to TopMetal1. Signals route on Metal2 to
+TopMetal1 and supplies reach TopMetal2. The tracks on Metal1 to Metal5 are
+0.48 um apart in x and 0.42 um in y.
 
 8.5 Flow
 --------
 
-``make top-synth`` runs ORFS synthesis with the lane read from its RTL as a
-black box, the pads in ``DONT_USE_CELLS``, no buffers inserted at the ports,
-and the supply pads kept. ``make top-floorplan`` builds the die, ring,
-macros and grid in ``build/orbit_das/3_pdn.odb``, and ``make top-place``
-takes it through scan replacement ahead of the grid, global placement, the
-scan segments, tie cells, ``repair_design`` and detailed placement to
-``4_place.odb``, ``4_place.v``, ``reports/scan_chains.txt`` and
-``reports/place.png``. ``make top-cts`` builds the trees and repairs timing
-(``5_cts.odb``), ``make top-route`` routes, fills and extracts
-(``6_final.odb``, ``reports/final.png``), ``make top-gds`` streams the GDS
-with seal ring and fill, and ``make top-corners`` times each corner in
-a session of its own. ABC keeps its speed script,
-which gave 13,100 cells and +0.80 ns on ``core_clk`` at placement, against
-19,500 cells and -1.50 ns with the area script. ABC's buffers are removed
-at the floorplan and placement buffers by distance. The placement stage stops
-on any warning while the SDC is read, an unconstrained endpoint other than
-a port that sources a clock, a ``check_setup`` warning, a supply pin on no
-net, a grid that ``check_power_grid`` finds open, a ``check_placement``
-violation, and a macro that leaves the core, leaves the 5 nm grid, overlaps
-another or has another orientation than in 8.3. A name that matches
-nothing in the SDC, a dropped output budget, macro supply pins taken off
-their net and a lane moved onto its neighbour each stopped a copy of the
-stage.
+``make top-synth`` runs ORFS synthesis with the lane read from its RTL as
+a black box, the pads in ``DONT_USE_CELLS``, no buffers inserted at the
+ports, and the supply pads kept. ABC runs its speed script. ``make
+top-floorplan`` builds the die, ring, macros and grid in
+``build/orbit_das/3_pdn.odb``. ABC's buffers are removed at the floorplan
+and placement buffers by distance. ``make top-floorplan-check`` reads that
+database and holds the pad edges to the chip pin table of the interface
+specification (section 2) and the lane column, buffer macros, halos and
+blockages to this plan. CI runs it.
+
+``make top-place`` takes the floorplan through scan replacement ahead of
+the grid, global placement, the scan segments, tie cells,
+``repair_design`` and detailed placement to ``4_place.odb``,
+``4_place.v``, ``reports/scan_chains.txt`` and ``reports/place.png``.
+``make top-cts`` builds the trees and repairs timing (``5_cts.odb``).
+``make top-route`` routes, trims the core tree on the routed chip
+(``5_3_clock.odb``), fills and extracts (``6_final.odb``,
+``reports/final.png``). ``make top-gds`` streams the GDS with seal ring
+and fill, and ``make top-corners`` times each corner in a session of its
+own.
+
+The placement stage stops on any of the following:
+
+- a warning while the SDC is read,
+- an unconstrained endpoint other than a port that sources a clock,
+- a ``check_setup`` warning,
+- a supply pin on no net, or a grid that ``check_power_grid`` finds open,
+- a ``check_placement`` violation,
+- a macro that leaves the core, leaves the 5 nm grid, overlaps another or
+  has another orientation than in 8.3.
+
+A name that matches nothing in the SDC, a dropped output budget, macro
+supply pins taken off their net and a lane moved onto its neighbour each
+stopped a copy of the stage.
 
 8.6 Placement results
 ---------------------
 
-Run T1 is ``make top-ci`` on four threads, with the lane views of the
-placed lane (``build/das_lane/views``). Timing is at the slow corner in
-functional mode with the SDC's 5% derates and uncertainties, and clocks are
-ideal. The following table gives its figures.
+Timing at placement is at the slow corner in functional mode with the
+SDC's 5% derates and uncertainties, and clocks are ideal. The following
+table gives the figures of ``reports/place_summary.rpt`` of run C6, whose
+``4_place.odb`` is the placement of R8.
 
 =================================  ===============
 Item                               Value
 =================================  ===============
-Cells after synthesis              13,241, of which 1,582 buffers
-Cells after placement              13,051, of which 1,536 buffers
-Flip-flops                         3,986
-Cell area                          323,778 um2
+Standard cells                     17,117, of which 1,734 buffers
+Cell area                          413,386 um2
 Worst slack, ``core_clk``          +0.802 ns
-Worst slack, ``adc_clk``           +3.190 ns
-Worst slack, ``spi_clk``           +6.925 ns
-Worst slack, max-delay bounds      +3.399 ns
-Worst slack, ``link_clk``          -5.108 ns
-Setup TNS                          -45.969 ns, all on ``link_clk``
-Hold WNS                           -1.684 ns
+Worst slack, ``spi_clk``           +6.921 ns
+Worst slack, ``adc_clk``           -1.065 ns
+Worst slack, ``link_clk``          -4.350 ns
+Worst slack, max-delay bounds      +2.866 ns
+Worst slack, reset recovery        +3.629 ns
+Setup TNS                          -63.896 ns
+Global placement                   0.5 min
 =================================  ===============
 
-The nine ``link_clk`` endpoints fail because the forwarded clock is ideal
-while its data path runs through the clock-selected DDR cells, the delay
-chains and the output pads (10.5 ns). The figure means nothing until the
-clock tree is built and clocks are propagated. The worst hold paths are the
-clock-gating checks of the same DDR cells, also with ideal clocks. The
-cells gather at the placement density of 0.60 in a band about 250 um wide
-along the lanes' west edges, from the south band to the buffer macros, and
-the western half of the strip stays empty. The following table gives the
-run time of each stage.
-
-=============  ======  ===========
-Stage          Time    Peak memory
-=============  ======  ===========
-synthesis      16 s    0.2 GB
-floorplan      1.0 s   0.1 GB
-power grid     0.8 s   0.1 GB
-placement      38 s    0.6 GB
-picture        0.4 s   0.1 GB
-=============  ======  ===========
+Both misses are artefacts of ideal clocks. Each ``adc_data`` input passes
+a delay chain sized for the capture tree's insertion, which is not yet
+built. The link outputs are timed against an ideal forwarded clock while
+their launch registers, delay chains and 8 pF pads carry the full delay.
+Both are judged after the clock tree, where they pass (section 8.9).
 
 8.7 Scan segments
 -----------------
 
 Scan flops replace the top's flops ahead of the power grid, since
 ``scan_replace`` fails once the cells' supply pins are on a net. The chain
-ends (``u_scan_ends``), the 34 falling-edge registers and the nine low
-halves of the DDR output cells stay plain flops. A falling-edge register
-passes its bit within the shift cycle, which the chain check does not count,
-and the DDR halves must drive nothing but their mux, because the
-constraints move every check from them by a cycle. The following table
-gives the registers.
+ends (``u_scan_ends``), every falling-edge register and the four registers
+of each DDR output cell stay plain flops. A falling-edge register passes
+its bit within the shift cycle, which the chain check does not count. The
+DDR cells' launch registers drive their pin's XOR and nothing else, so
+that data and forwarded clock see the same load. The following table gives
+the registers of run C6.
 
-==================================  =======
-Registers                           Count
-==================================  =======
-Scan flops at the top               3,927
-Chain heads and tails               16
-Falling-edge registers              34
-DDR low halves                      9
-Lockup latches                      9
-Tail selects (``sg13g2_mux2_1``)    8
-==================================  =======
+====================================  =======
+Registers                             Count
+====================================  =======
+Scan flops at the top                 3,927
+Chain heads and tails                 16
+DDR output cell registers, 9 pins     36
+Other falling-edge registers          25
+Lockup latches (``sg13g2_dllrq_1``)   8
+Tail selects (``sg13g2_mux2_1``)      8
+====================================  =======
 
 After global placement the scan flops are sorted by height and dealt into
-eight equal segments, the southernmost to chain 0, so that each segment lies
-beside its lane. Within a segment the flops of each clock domain (adc
-capture, adc link, spi, then core) are walked in stripes 30 um high from
-north to south. A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` on its own
-tie cell) clocked by the launching domain sits at every change of domain,
-and the lane's own latch covers the change at the lane's output. Core comes
-last, so that only core registers reach a tail. A synchronizer's first
-stage is never the last flop before a latch or a tail. Each tail register
-keeps the lane's output on its ``D`` pin through a select that
-``scan_en`` switches to the segment's end, so the chip equals the
-synthesised netlist while ``scan_en`` is low. The chains are listed in
-``build/orbit_das/reports/scan_chains.txt`` and flushed by
+eight segments of 490 or 491 flops, the southernmost to chain 0, so that
+each segment lies beside its lane. Within a segment the flops of each
+clock domain (adc capture, adc link, spi, then core) are walked in stripes
+30 um high from north to south. A lockup latch clocked by the launching
+domain sits at every change of domain, with ``RESET_B`` on its own tie
+cell, and the lane's own latch covers the change at the lane's output.
+Core comes last, so that only core registers reach a tail. A
+synchronizer's first stage is never the last flop before a latch or a
+tail. Each tail register keeps the lane's output on its ``D`` pin through
+a select that ``scan_en`` switches to the segment's end, so the chip
+equals the synthesized netlist while ``scan_en`` is low. The chains are
+listed in ``build/orbit_das/reports/scan_chains.txt`` and flushed by
 ``make check-scan-top``.
 
 8.8 Clock trees
@@ -262,142 +287,126 @@ mux and both branch buffers beside the ``adc_clk`` pad. Each trunk is a
 chain of ``sg13g2_buf_16`` about 400 um apart. Its nets carry the rule
 ``clock_trunk`` (twice the spacing on every layer, twice the width up to
 Metal5), and clock nets that drive no register route on Metal5 and
-TopMetal1. The following table gives the trunks.
+TopMetal1. The following table gives the trunks as planned, with the
+buffers as placed in ``6_final.odb`` of run C6.
 
 =======  =======  ===========================================  ==================
 Trunk    Buffers  Path (um)                                    Root net
 =======  =======  ===========================================  ==================
-core     9        (2,525, 385) west to (880, 385), north to    ``core_clock``
-                  (880, 2,223) between lane 1 and lane 2
-link     10       (372, 1,345) north to (372, 4,300), east to  ``adc_link_clock``
-                  (1,180, 4,300) under the link pads
+core     9        (2,125, 386) west to (880, 386), north to    ``core_clock``
+                  (905, 2,124) between lane 1 and lane 2
+link     10       (372, 1,746) north to (372, 3,878), east to  ``adc_link_clock``
+                  (1,320, 3,829) under the link pads
 =======  =======  ===========================================  ==================
 
 Below each root the tree builder makes the branches, with clusters of at
 most eight sinks within 100 um, buffers 250 um apart, and
 ``sg13g2_buf_2`` to ``sg13g2_buf_8``. It balances the lanes' clock pins by
 the insertion that their views give. The following steps come before or
-after it.
+after it. The counts are those of the clock stage log of run C6.
 
 - The falling-edge registers hang on one inverter per RTL block. Each is
   split into ``sg13g2_inv_4`` copies of at most eight registers within
-  100 um (38 copies), which the tree builder balances as sinks.
+  100 um (56 copies), which the tree builder balances as sinks.
 - The input pads pass a falling edge about 0.6 ns slower than a rising one
   at the slow corner. Each inverter copy and lockup latch more than 0.15 ns
   behind its tree's mean is moved up its branch, below the root and within
   200 um for a latch and 1,000 um for an inverter, to the net that arrives
-  early by that excess (30 moved).
+  early by that excess (28 moved).
+- Falling-edge sinks that no move brings within 0.15 ns share a branch
+  buffer (``sg13g2_buf_4``) of their own, fed from a net further up the
+  branch or from a buffer on the root's input (8 buffers). Sinks that then
+  lead the mean by more than 0.15 ns get delay cells.
 - The eight chain heads in the south band lie too far below the core root
-  for such a move. Their inverters are taken off the tree and replaced by
-  two ``sg13g2_inv_4``, one for every four heads, fed from the core trunk
-  buffer nearest to them (at x 1,325 um) through delay cells. The cells
-  are added largest first (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1``,
-  then ``sg13g2_buf_2``) until the heads reach the core register mean at
-  the slow corner.
+  for such a move. Their inverters are replaced by two ``sg13g2_inv_4``,
+  one for every four heads, fed from the core trunk buffer at x 1,325 um
+  through delay cells, largest first, until the heads reach the core
+  register mean at the slow corner. Five cells were added (3.659 ns
+  against a mean of 3.640 ns on the clock stage's estimate).
 - The buffer macros' clock pins are taken off before the tree and hung on
-  the tree buffer that lands them 0.30 ns ahead of the register mean at the
-  slow corner, as hold margin for the macros' 0.7 to 1.0 ns input hold.
-- The ten DDR mux selects are taken off the link branch and hung on two
-  ``sg13g2_buf_8`` fed from the link root, so that the selects switch ahead
-  of the half registers at the leaves.
-- Timing repair leaves every clock net, the cells added above and below,
-  the DDR muxes and the delay chains as built. Repair after the tree had
-  put an ``sg13g2_buf_1`` between the adc mux and the branch buffers,
-  0.5 ns of clock delay.
+  the tree buffer that lands them 0.10 ns ahead of their tree's register
+  mean at the slow corner, as hold margin for the macros' input hold.
+- The select trim hangs on the link tree like a register, and the select
+  net behind it gets a tree of its own (36 sinks), which clocks the DDR
+  cells' registers and the forwarded clock's mux.
+- Timing repair leaves every clock net, the DDR cells, the delay chains
+  and the trims as built, because repair had rebuffered the adc root
+  where a clock is the data.
 
 The tree's buffers are legalized before the heads and the shift-mode
 branches are measured, since unlegalized they read the core mean 0.37 ns
 late. From then to the end of the stage clock wires are estimated on
-Metal4 and Metal5. On the trees of run R2 the platform's clock wire put the
-core register mean 0.71 ns above extraction at the slow corner, and these
-layers 0.14 ns. They gave the chain heads' offset from that mean within
-0.04 ns of extraction at every corner.
+Metal4 and Metal5, which came within 0.15 ns of extraction on the trees
+of run R2, where the platform's clock wire read 0.7 ns late.
 
-In the shift mode each root mux passes ``scan_clk``. The core tree gets it
-through the core mux beside the southeast pad and the whole core trunk,
-and in run R2 it arrived up to 2.7 ns after the spi tree. Each mux now
-takes ``scan_clk`` from the pad through a branch of its own, and delay
-cells in front of the spi and adc muxes' scan inputs bring those trees'
-shift-mode register mean onto the core tree's at the slow corner. The capture and link trees share the adc mux, so the average of
-their two means is matched. The functional clocks never pass these cells.
-The following table gives the branches, which are chains of
-``sg13g2_buf_16`` 400 um apart, as built in trial C3 on the R2 placement.
+In the shift mode each root mux passes ``scan_clk``. Each mux takes it
+from the pad through a branch of its own, and delay cells in front of the
+spi and adc muxes' scan inputs bring those trees' shift-mode register mean
+onto the core tree's at the slow corner. The capture and link trees share
+the adc mux, so the average of their two means is matched. The
+functional clocks never pass these cells. The following table gives the
+branches in ``6_final.odb`` of run C6, chains of ``sg13g2_buf_16`` along
+the top of the south band and up the west side of the strip.
 
 ======  =======  ==========================================  ==========================
 Branch  Buffers  Path (um)                                   Delay cells
 ======  =======  ==========================================  ==========================
-core    5        (847, 440) east to the core mux             none
-adc     5        (847, 440) west to (400, 440), north to     ``sd3``, ``sd2``, two
+core    4        (1,247, 439) east to (2,525, 439)           none
+adc     4        (400, 439) north to (400, 1,338), west to   ``sd3``, ``sd2``, one
                  the adc mux                                 ``sg13g2_buf_2``
-spi     8        (847, 440) west to (400, 440), north and    four ``sd3``, two
-                 east to the spi mux                         ``sg13g2_buf_2``
+spi     6        (400, 435) north to (400, 2,041), east to   four ``sd3``, two
+                 the spi mux                                 ``sg13g2_buf_2``
 ======  =======  ==========================================  ==========================
 
 Hold is repaired in both modes. The functional constraints cut the paths
 between the trees, so a second pass times them with ``scan_mode`` held
 high and ``scan_clk`` defined as a 40 ns clock kept apart from the
-functional clocks. The pass runs in the clock stage on the estimate above
-and again on the global-route estimate. During every hold pass the buffer
-macros' clock pins carry a hold uncertainty of 0.25 ns in place of the
-constraints' 0.05 ns. In run R2 their inputs lost up to 0.22 ns of hold
-slack between the global-route estimate and extraction, because the
-estimate gave their data nets twice the extracted load, and the slower data
-edge lowered the macros' hold requirement by up to 0.09 ns. Two inputs of
-``u_buf_lo`` then missed by up to 0.015 ns at the fast corner.
+functional clocks. During every hold pass the buffer macros' clock pins
+carry a hold uncertainty of 0.25 ns in place of the constraints' 0.05 ns,
+because their inputs lost up to 0.22 ns of hold slack between the
+global-route estimate and extraction in run R2.
 
-The following table gives the sinks' arrival from the pad in trial C3, with
-registers and latches counted and the lanes and macros left out. The
-figures are placement estimates on Metal4 and Metal5 after timing repair.
+After detailed routing the core tree is trimmed once more on an
+extraction of the routed chip (specification, section 9). In run C6, as
+in R8, this gave lanes 0 and 1 an ``sg13g2_buf_8`` driver each and the
+write clock of ``u_buf_lo`` one delay cell (3.205 to 3.407 ns against
+3.412 ns). The following table gives the sinks' arrival from the pad on
+the final chip, from ``make top-trees`` in run C6, whose figures equal
+R8's.
 
-=======  ======  ======  ========  =========  ========  ===========
-Tree     Mode    Corner  Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
-=======  ======  ======  ========  =========  ========  ===========
-core     func    slow    3.740     3.799      4.140     0.400
-core     func    fast    1.627     1.675      1.877     0.251
-capture  func    slow    1.982     2.521      3.044     1.062
-capture  func    fast    0.868     1.089      1.340     0.472
-link     func    slow    2.897     2.985      3.671     0.774
-link     func    fast    1.267     1.297      1.605     0.338
-spi      func    slow    1.981     2.024      2.687     0.706
-spi      func    fast    1.103     1.122      1.405     0.301
-core     shift   slow    4.448     4.507      4.848     0.400
-core     shift   fast    1.981     2.011      2.213     0.231
-capture  shift   slow    3.877     4.302      4.939     1.062
-capture  shift   fast    1.706     1.888      2.178     0.472
-link     shift   slow    4.676     4.773      5.566     0.890
-link     shift   fast    2.065     2.098      2.443     0.378
-spi      shift   slow    4.501     4.556      5.403     0.902
-spi      shift   fast    1.977     1.999      2.328     0.351
-=======  ======  ======  ========  =========  ========  ===========
+=======  ======  =====  ========  =========  ========  =========
+Tree     Corner  Sinks  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+=======  ======  =====  ========  =========  ========  =========
+core     slow    2,714  3.310     3.516      4.009     0.699
+core     typ     2,714  2.113     2.250      2.604     0.491
+core     fast    2,714  1.436     1.533      1.820     0.384
+capture  slow    1,106  1.948     2.027      2.214     0.266
+capture  typ     1,106  1.215     1.281      1.402     0.188
+capture  fast    1,106  0.785     0.838      0.927     0.142
+link     slow    114    2.718     2.843      2.949     0.231
+link     typ     114    1.742     1.817      1.882     0.141
+link     fast    114    1.185     1.231      1.269     0.084
+=======  ======  =====  ========  =========  ========  =========
 
-Below the roots the functional trees are those of run R2, except that the
-chain heads no longer set the core maximum. The capture and link spreads
-still exceed the 0.5 ns skew limit at the slow corner, through the
-falling-edge registers and the DDR half registers. In the shift mode every
-tree's mean lies within 0.27 ns of the core mean at every corner, and the
-hold slack between trees is at least +0.10 ns on this estimate. The
-following table gives the chain heads' arrival less the core register mean.
-
-=======  =================  =================  =================
-Corner   Run R2, extracted  Trial C3, func     Trial C3, shift
-=======  =================  =================  =================
-slow     +0.60 to +0.99     +0.06              +0.10
-typical  +0.41 to +0.66     0.00               +0.03
-fast     +0.26 to +0.44     -0.05              -0.03
-=======  =================  =================  =================
+The targets are 5.9 ns insertion and 0.8 ns skew for the core tree, and
+3.5 ns and 0.5 ns for the capture and link trees (section 9). The latest
+core sinks are the lanes' clock pins.
 
 8.9 Routing and finishing
 -------------------------
 
 Before global routing an ``sg13g2_antennanp`` is placed beside every lane
-input pin and beside every gate that a lane output drives (400 diodes),
-since the lane's abstract carries no antenna figures. Global routing uses
-Metal2 to TopMetal1 with adjustments of 0.65, 0.50 and 0.15 on Metal2,
-Metal3 and above. Slew, capacitance and hold are repaired once more on the
-routed estimates, with the trunk rule taken off for the repair because
-``repair_timing`` stops on a net that carries one (ODB-0445). Antenna
-repair follows, and detailed routing repeats while ``check_antennas`` finds
-a violation. The rows are filled with ``sg13g2_fill_*`` cells only.
+input pin and beside every gate that a lane output drives (408 diodes in
+run C6), since the lane's abstract carries no antenna figures. A diode
+also goes beside every buffer macro input that a cell other than a tie
+cell drives (98 diodes). Global routing uses Metal2 to TopMetal1 with
+adjustments of 0.65, 0.50 and 0.15 on Metal2, Metal3 and above. Slew,
+capacitance and hold are repaired once more on the routed estimates, with
+the trunk rule taken off for the repair because ``repair_timing`` stops on
+a net that carries one (ODB-0445). Antenna repair follows, and detailed
+routing repeats while ``check_antennas`` finds a violation. The rows are
+filled with ``sg13g2_fill_*`` cells only, since the kit's decap cells can
+break M1.b.
 
 The GDS merges the kit's cells, pads, bond pads and buffer macros with the
 lane's GDS (``make top-gds``). The kit's seal ring is copied into the top
@@ -412,54 +421,39 @@ over the lanes and the standard cells as well, but not over the pads or the
 SRAMs, whose bit-cell array is completed by the foundry. Squares of 4 um
 (4.4 um on Metal2) come first, then squares of 2 um and 1 um in what is
 left, 0.42 um from drawn metal. TopMetal1 and TopMetal2 get plates of
-5 x 10 um, 3 um from drawn metal. All fill stays 4.9 um inside the seal ring
-and lies in the top cell as plain shapes. On the R2 layout the step took
-under 4 minutes and 1.8 GB, Activ rose from 31.4% to 37.3% and Metal2 from
-34.2% (kit filler) to 39.5% of the die, and ``make top-density`` found the
-kit's density deck and fill rules clean. The following table gives the
-results of run R2.
+5 x 10 um, 3 um from drawn metal. All fill stays 4.9 um inside the seal
+ring and lies in the top cell as plain shapes. Sign-off DRC of run R8,
+density included, is clean.
 
-================================  ================================
+The following table gives the results of the routed chip. The timing,
+IR drop and wire length were read from the sign-off outputs of run C6 and
+equal the figures recorded for R8. The counts were read from
+``6_final.odb`` and the stage logs of run C6, and the stage times are
+those of R8.
+
+================================  ==========================================
 Item                              Value
-================================  ================================
-Standard cells after placement    17,019, of which 1,707 buffers
-Cell area after placement         410,281 um2
-Hold cells                        226, 0.83% of cell area
+================================  ==========================================
+Cell area                         454,698 um2
+Hold cells                        776, 2.79% of cell area
+Antenna diodes                    562
 Global-route overflow             0
-Wire length                       2,095,819 um (global route)
+Wire length                       1,482,299 um (routed)
 Router violations                 0
-Antenna violations                0
-Setup WNS, ``core_clk``           +2.061 ns slow, +2.716 ns fast
-Hold WNS, ``core_clk``            +0.014 ns slow, -0.005 ns fast
-Link outputs, setup               -0.851 ns slow
-Link outputs, hold                +0.009 ns fast
-================================  ================================
+Setup WNS, func, slow             +0.017 ns (``link_data[0]``)
+Setup WNS, shift, slow            +5.709 ns
+Hold WNS, slow, typical, fast     +0.225, +0.138, +0.089 ns
+Link outputs, setup               +0.017 slow, +2.000 typical, +3.031 fast
+Link outputs, hold                +2.000 slow, +0.886 typical, +0.218 fast
+IR drop, VDD and VSS              1.133%, 0.670%
+Stage times, 8 threads            tree 627 s, global route 454 s, detailed
+                                  route 486 s, fill 181 s
+================================  ==========================================
 
-The link outputs are timed with one corner in a session, since a generated
-clock's latency mixes the corners of a session. In run R2 each pin came
-from a mux whose select was the link clock, so the clock was the data. The
-path from the ``adc_clk`` port to the selects, which the forwarded clock
-shares, was then derated late on one side and early on the other with no
-reconvergence credit, and the last of seven delay stages drove its pad at
-0.55 ns of slew. Every link pad is now driven by an ``sg13g2_buf_8``, each
-pin is launched by a register pair and an XOR on the select net, and the
-select and forwarded clock pass the edge trims of specification section 9.
-The following table compares the worst link slack of run R2 with ECO
-estimates on the R2 layout from the same one-corner analysis: the drivers
-alone with six or seven stages, and the present arrangement.
-
-========  ===============  ===============  ===============  ===============
-Corner    R2               Drivers, 6       Drivers, 7       Present
-========  ===============  ===============  ===============  ===============
-slow      -0.903 / +2.026  -0.091 / +1.510  -0.715 / n/a     +0.604 / +2.064
-typical   +1.441 / +0.698  +1.959 / +0.397  n/a              +2.256 / +0.886
-fast      +2.746 / +0.014  +3.089 / -0.200  n/a / +0.040     +3.152 / +0.142
-========  ===============  ===============  ===============  ===============
-
-Each entry gives setup and hold slack in ns. The ECO inserts the cells
-beside the old ones, keeps the routed parasitics of the other nets and gives
-the new nets a lumped wire load of 0.5 to 5 fF, over which the present
-arrangement stays above +0.36 ns setup and +0.12 ns hold. The credit for
-the shared path is 0.42 ns of slow setup and 0.18 ns of fast hold. The
-clock tree that the flow builds below the select buffer takes back part of
-it, so these figures are estimates until a routed run confirms them.
+The link outputs are timed with one corner in a session, since a
+generated clock's latency mixes the corners of a session. The flow's own
+multi-corner summary (``reports/6_final.summary.rpt``) therefore shows
+the link outputs failing and is not a sign-off figure. Each link pin is
+launched by a register pair and an XOR on the select net, passes seven
+delay stages and an ``sg13g2_buf_8`` into its pad, and the select and
+forwarded clock pass the edge trims of section 9.

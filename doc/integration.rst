@@ -1,58 +1,339 @@
 .. ===========================================================================
-.. integration.rst   Notes for chip integration
+.. integration.rst   Notes for chip integration and test
 .. ===========================================================================
 
 =================
 Integration notes
 =================
 
+Orbit-DAS is a full chip in IHP SG13G2 with its own pad ring. The die is
+2,908.00 x 4,244.94 um and holds 77 pads, four hardened lanes
+(``das_lane``) and two elastic-buffer SRAMs. The pins and registers are
+given in the Orbit-DAS interface, and the design in the Orbit-DAS
+specification. Every figure below names the run that made it. The chip
+run of record is R8 (commit 1060ea9) and the lane run of record is L2
+(commit 02a6084). Run C6 rebuilt both from an empty folder and reproduced
+every figure that R8 and L2 recorded, so a figure read from the outputs of
+C6 stands for R8.
+
 1. Deliverables
 ===============
 
-``make handoff`` builds both levels to GDS and collects the views below in
-``build/handoff``. Nothing in that folder is committed.
+``make handoff`` collects the views of both levels in ``build/handoff``.
+It runs after ``make signoff`` on a build whose sign-off passed, checks
+that every input is no older than its level's ``6_final.odb``, and
+assembles the folder under another name, so that a failed run leaves no
+hand-off behind. Nothing in the folder is committed. The following table
+gives its contents. ``README.txt`` in the folder describes each file, and
+``MANIFEST.tsv`` gives the size and SHA-256 of every file.
 
-==========================  ==================================================
-View                        Files
-==========================  ==================================================
-Lane layout                 ``das_lane/6_final.gds``
-Lane abstract               ``das_lane/das_lane.lef``
-Lane timing                 ``das_lane/das_lane_slow.lib``, ``_typ.lib``,
-                            ``_fast.lib``, each written in a session of its own
-Lane netlist, parasitics    ``das_lane/6_final.v``, ``das_lane/6_final.spef``
-Chip layout                 ``orbit_das/6_final.gds``
-Chip netlist, parasitics    ``orbit_das/6_final.v``, ``orbit_das/6_final.spef``
-Constraints                 ``func`` and ``shift`` SDC of each level
-==========================  ==================================================
+======================  ==========================================  ==========================================
+View                    ``das_lane/``                               ``orbit_das/``
+======================  ==========================================  ==========================================
+Layout                  ``das_lane.gds``                            ``orbit_das.gds``, with seal ring and fill
+Netlist                 ``das_lane.v``                              ``orbit_das.v`` and a copy of ``das_lane.v``
+Parasitics              ``das_lane_CORNER.spef``, three corners     ``orbit_das_CORNER.spef``, three corners
+Abstract                ``das_lane.lef``                            --
+Timing model            ``das_lane_slow.lib``, ``_typ.lib``,        --
+                        ``_fast.lib``
+Constraints             ``das_lane.func.sdc``, ``.shift.sdc``       ``orbit_das.func.sdc``, ``.shift.sdc``
+Hold                    ``das_lane.hold.rpt``                       ``orbit_das.hold.rpt``
+Pads                    --                                          ``orbit_das.pads.txt``
+======================  ==========================================  ==========================================
 
-The per-level hold-buffer report is written by ``scripts/hold_buffers.tcl``
-into each level's ``reports`` folder as ``6_final.hold_cells.rpt``.
+The SPEF files are the sign-off extraction of each level, written once per
+corner. The chip SPEF stops at the lane boundary, so flat timing reads the
+lane SPEF of the same corner into each of ``u_lane0`` to ``u_lane3``. Each
+SDC is written from the final database with every name and figure
+resolved and clocks propagated, and is read back in a plain ``sta``
+session before the folder is written. Each hold report gives the
+hold-cell area and the worst hold slack of every mode and corner from the
+sign-off run of the same database.
 
-2. Lane placement
-=================
+2. Package and board
+====================
 
-The lane is placed four times in R0, lane 0 at the south, with its ports on
-the west edge facing the top strip and its clock pin at mid-height. Its
-supply pins are TopMetal1 straps, which the chip joins from TopMetal2. Its
-signals stay on Metal1 to Metal5, so the chip can route over it on
-TopMetal1 only where the lane's abstract leaves room. Each lane input
-carries an antenna diode inside the lane, because the abstract has no
-antenna figures.
+``orbit_das.pads.txt`` lists every pad with its side, port, cell and
+centre in um from the die origin. It is the reference for the bonding
+diagram. The signal pins are given in the interface, section 2, and their
+edges in the specification, section 8.2. Every pad carries a 70 x 70 um
+bond pad on its outer edge, at a pitch of 81 um.
 
-3. Clocks and modes
-===================
+The chip has two supply domains. The core supply feeds the standard
+cells, SRAMs and lanes, and the IO supply feeds the pad drivers and
+receivers. The following table gives the supply pads of the C6 database,
+one of each kind on every edge.
 
-The lane has one clock port. The chip drives it from the root of the core
-tree in ``func`` and from ``scan_clk`` in ``shift``, through the mux at the
-root of the tree. The lane's views include its own insertion delay (about
-1.5 ns at the slow corner), which the chip's tree allows for when it
-balances the lanes against its own registers.
+=========  ========================  =========  ======  ==========================
+Supply     Cell                      Nominal    Pads    Slots
+=========  ========================  =========  ======  ==========================
+VDD        ``sg13g2_IOPadVdd``       1.2 V      4       S9, W37, N19, E24
+VSS        ``sg13g2_IOPadVss``       0 V        4       S18, W38, N20, E25
+IOVDD      ``sg13g2_IOPadIOVdd``     3.3 V      4       S4, W28, N2, E1
+IOVSS      ``sg13g2_IOPadIOVss``     0 V        4       S27, W26, N13, E2
+=========  ========================  =========  ======  ==========================
 
-4. Known limits
+The core grid is timed from 1.08 to 1.32 V and the pads from 3.0 to 3.6 V
+(section 6). The static IR drop of R8 is 1.133% on VDD and 0.670% on VSS
+with ideal supplies at the four pads of each net. IOVDD and IOVSS were not
+analysed.
+
+Each output is timed into an 8 pF board load. The 20 output pads are
+``sg13g2_IOPadOut16mA``, and the inputs are driven in timing by an
+``sg13g2_buf_4``. The following table gives the clock pins.
+
+=============  ==============  ============  ================================
+Pin            Frequency       Period        Use
+=============  ==============  ============  ================================
+``core_clk``   115 MHz         8.695 ns      lanes and core data path
+``adc_clk``    50 MHz          20 ns         ADC capture, pulse timer, link
+``spi_sclk``   up to 20 MHz    50 ns         SPI target
+``scan_clk``   25 MHz          40 ns         every register while shifting
+=============  ==============  ============  ================================
+
+``core_clk`` and ``adc_clk`` are unrelated. ``link_clk`` is an output,
+``adc_clk`` forwarded, and runs whenever ``adc_clk`` runs, reset or not.
+
+3. Power-up and reset
+=====================
+
+No supply sequence was simulated or checked. The design assumes only that
+``rst_n`` is held low until VDD and IOVDD are within their ranges and
+``core_clk`` and ``adc_clk`` are running. ``rst_n`` is asserted
+asynchronously, so every domain enters reset without a clock. It is
+released through one synchronizer per domain, so each domain leaves reset
+on edges of its own clock.
+
+After release the chip is idle until it is configured. The following
+table gives the state of each domain after ``rst_n`` rises.
+
+==========  ===================================================================
+Domain      After release
+==========  ===================================================================
+adc         ``CONTROL.run`` is 0, so no pulse starts and ``pulse_trig`` stays
+            low; ADC samples are discarded
+core        the lanes raise ``in_ready`` within 8 cycles; no gate arrives
+            until a pulse starts
+link        idle words (data 0, both frame bits 0) on every ``link_clk``
+            cycle
+SPI         armed once ``spi_cs_n`` is high; a transaction in progress when
+            ``rst_n`` rises is ignored
+registers   reset values of the interface, section 6
+==========  ===================================================================
+
+The first SPI transaction after ``rst_n`` rises is served in full.
+Consecutive writes need ``spi_cs_n`` high for at least 100 ns between
+them. A soft reset of the adc, core or link domain (``CONTROL`` bits 4 to
+6) holds that domain while the bit is 1 and keeps the configuration. The
+first SPI access and the first pulse that reach the link whole after
+``rst_n`` or after each soft reset are given in the table of the
+specification, section 5.2, counted in clock edges from the release.
+
+4. Interfaces at the pins
+=========================
+
+4.1 ADC capture
+---------------
+
+The ADC launches data on both edges of ``adc_clk``, valid from 4.5 ns
+after an edge to 1.0 ns after the next, and the chip captures each half on
+the opposite edge (interface, section 3). The following table gives the
+worst margins of the capture registers against that window in the
+sign-off timing of run C6.
+
+========  ==========  ==========
+Corner    Setup (ns)  Hold (ns)
+========  ==========  ==========
+slow      +1.245      +2.413
+typical   +2.616      +1.885
+fast      +3.368      +1.628
+========  ==========  ==========
+
+4.2 Output link
+---------------
+
+Each link pin changes 1.0 to 6.0 ns after the ``link_clk`` edge that opens
+its half, and the receiver captures on the opposite edge (interface,
+section 4). The budget of this window is given in the link part of the
+specification, section 9. The following table gives the worst margins of
+``link_data[*]`` and ``link_frame`` in the sign-off timing of run C6,
+which equal R8's.
+
+========  ==========  ==========
+Corner    Setup (ns)  Hold (ns)
+========  ==========  ==========
+slow      +0.017      +2.000
+typical   +2.000      +0.886
+fast      +3.031      +0.218
+========  ==========  ==========
+
+The setup margin at the slow corner is the smallest of the chip
+(section 7).
+
+4.3 SPI
+-------
+
+The SPI target works in mode 0 at up to 20 MHz: ``spi_mosi`` is sampled
+on the rising edge of ``spi_sclk`` and ``spi_miso`` changes on the falling
+edge (interface, section 5). The following table gives the budgets that
+the sign-off constraints hold, in ns from the ``spi_sclk`` edge named.
+
+================  ===========  =====  =====  ===========================================
+Signal            Edge         Min    Max    Worst margins, run C6
+================  ===========  =====  =====  ===========================================
+``spi_mosi`` in   falling      0.0    10.0   setup +12.254 slow, hold +24.902 fast
+``spi_cs_n`` in   falling      0.0    10.0   recovery +9.540 slow, removal +0.554 fast
+``spi_miso`` out  rising, at   0.0    10.0   setup +5.487 slow, hold +27.461 fast
+                  the host
+================  ===========  =====  =====  ===========================================
+
+For ``spi_miso`` the maximum is the host's setup time before the rising
+edge and the minimum its hold time.
+
+4.4 Pulse trigger
+-----------------
+
+``pulse_trig`` is launched on ``adc_clk`` and is high for the first 8
+cycles of each pulse. It is timed with an output budget of 8.0 ns setup
+and 0.0 ns hold against ``adc_clk``. In run C6 the worst margins are
++3.570 ns setup at the slow corner and +2.374 ns hold at the fast corner.
+
+5. Test
+=======
+
+5.1 Scan protocol
+-----------------
+
+Scan shift uses eight chains. Both ``scan_mode`` and ``scan_en`` are held
+high for the whole shift, and ``scan_clk`` runs at 25 MHz. In this mode
+the clock mux at the root of every tree selects ``scan_clk``. The
+functional inputs must be held still and the functional outputs are
+ignored. In functional mode both test pins are held low.
+
+Chain c starts at ``scan_in[c]`` on the falling-edge head register
+``u_scan_ends.chain_head[c]``, enters lane c / 2 as its chain c mod 2,
+leaves it through the lane's lockup latch, passes a segment of top
+registers and ends on the rising-edge tail register
+``u_scan_ends.scan_out[c]``, which drives ``scan_out[c]``. The head and
+the lockup latches pass a bit within the cycle, so a chain's length
+counts its rising-edge registers, and a bit shifted in at ``scan_in[c]``
+appears at ``scan_out[c]`` after that many rising edges. The following
+table gives the chains of run C6 from
+``build/orbit_das/reports/scan_chains.txt``.
+
+=====  ======  =========  ===========  ========  ======================
+Chain  Lane    Lane regs  Top segment  Length    Shift delay at 25 MHz
+=====  ======  =========  ===========  ========  ======================
+0      0       735        490          1,226     49.04 us
+1      0       735        491          1,227     49.08 us
+2      1       735        491          1,227     49.08 us
+3      1       735        491          1,227     49.08 us
+4      2       735        491          1,227     49.08 us
+5      2       735        491          1,227     49.08 us
+6      3       735        491          1,227     49.08 us
+7      3       735        491          1,227     49.08 us
+=====  ======  =========  ===========  ========  ======================
+
+The length is the lane chain, the top segment and the tail register. The
+chains hold 9,807 scan flops (1,470 in each lane and 3,927 at the top).
+The following table gives the pin budgets of the shift constraints, in ns
+from the rising edge of ``scan_clk``, with the worst margins of run C6.
+
+=================  =====  =====  ============================================
+Pin                Min    Max    Worst margin, run C6
+=================  =====  =====  ============================================
+``scan_in[*]``     0.0    16.0   setup +4.041 fast, hold +15.712 slow
+``scan_out[*]``    0.0    16.0   setup +11.233 slow, hold +3.289 fast
+=================  =====  =====  ============================================
+
+For ``scan_out[*]`` the maximum is the tester's setup time before the
+next rising edge. Note that ``scan_out[*]`` is defined only while
+``scan_en`` is high. In functional mode each tail register loads its
+lane's output, and the pins carry no data.
+
+5.2 Scan shift simulation
+-------------------------
+
+``make check-scan-top`` (``scripts/scan_shift.py`` with
+``tb/scan_shift_tb.sv``) flushes the eight chains through the final chip
+and lane netlists with the kit's functional cell models. The cells switch
+in zero time, except for 50 ps on every flop and latch output. The bench
+holds ``scan_mode`` and ``scan_en`` high, the functional clocks low,
+``rst_n`` and ``spi_cs_n`` high and every other input at 0, and clocks
+``scan_clk`` at 40 ns. Each chain starts unknown and is fed 256 random
+bits after its length. The first known bit at ``scan_out[c]`` must come
+exactly at the chain's length and every later bit must match. In run C6
+all eight chains passed in 1,483 cycles, with chain 0 measured at 1,226
+and chains 1 to 7 at 1,227.
+
+The simulation does not cover the capture cycle with ``scan_en`` low,
+timing (it reads no SDF), test patterns or fault coverage. The SRAMs are
+not in any chain, and no test checks that a tester keeps to the
+``scan_out`` rule above.
+
+6. Corners and models
+=====================
+
+Both levels are timed at three corners in the ``func`` and ``shift``
+modes, with derates of 0.95 early and 1.05 late on cells and nets. The
+following table gives the corners and the Liberty files behind each.
+
+========  ==============  ======================  ==========================  ======================
+Corner    Core            Standard cells          I/O cells                   SRAMs
+========  ==============  ======================  ==========================  ======================
+slow      1.08 V, 125 C   ``slow_1p08V_125C``     ``slow_1p08V_3p0V_125C``    ``slow_1p08V_125C``
+typical   1.2 V, 25 C     ``typ_1p20V_25C``       ``typ_1p2V_3p3V_25C``       ``typ_1p20V_25C``
+fast      1.32 V, -40 C   ``fast_1p32V_m40C``     ``fast_1p32V_3p6V_m40C``    ``fast_1p32V_m55C``
+========  ==============  ======================  ==========================  ======================
+
+The kit gives the SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist`` at the top,
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the lanes) no fast model at -40 C.
+The fast corner therefore times them with the -55 C model against the
+cells' -40 C, and the fast hold figures at SRAM pins rest on that model.
+
+The following figures rest on estimates, as the sign-off of R8 notes:
+
+- Parasitics come from the kit's nominal OpenRCX rules, with the slow and
+  fast corners scaled to 1.12 and 0.88 of the capacitance.
+- The chip is timed with the lane's Liberty views. ``make
+  check-flat-timing`` times both levels flat at three corners and passed
+  on R8 and L2.
+- Power (124.54 mW in R8) uses activity from a run without cell delays,
+  so glitch power is left out, and counts each lane with its own run.
+- IR drop is static with ideal supplies and leaves out the pads' own
+  current.
+- The output pads drive 8 pF, above the ``max_capacitance`` of
+  ``sg13g2_IOPadOut16mA`` (2.1 pF slow, 6.5 pF fast) but inside its delay
+  tables, which run to 15 pF.
+
+7. Known limits
 ===============
 
-The figures of each level, with what is still open, are given in the
-README and in ``runs/README.rst``. The lane views in the chip's last routed
-run were taken from the lane in its trial outline. The outline fixed at RTL
-freeze is 1,620.00 x 729.04 um, and the chip floorplan derives the lane
-positions from the lane's LEF, so a rebuild takes it up without edits.
+The chip is signed off, and every target of the project is met. The
+following table lists the thin margins and the items left open, each with
+its figure and run.
+
+======================================  ==============================  =====  ==========================================
+Item                                    Figure                          Run    Note
+======================================  ==============================  =====  ==========================================
+Link output setup, slow                 +0.017 ns (``link_data[0]``)    R8     smallest margin of the chip
+Link output hold, fast                  +0.218 ns (``link_frame``)      R8     smallest link hold margin
+Chip hold, fast                         +0.089 ns                       R8     write data of ``u_buf_lo``, both modes
+Receiver gates in input pads, strict    203 to 206 (worst 206.1)        R8     three gates, under the allowance of 220
+antenna check                                                                  against the deck's 200
+Antenna on pins without gate area       not checked                     R8     sign-off skips the inputs of
+                                                                               ``das_lane``, ``bondpad_70x70`` and
+                                                                               ``sg13g2_IOPadOut16mA``; the chip has a
+                                                                               diode at every lane input
+Output pad load                         8 pF against a 2.1 pF limit     R8     held to the pad's delay tables, slew
+                                        at slow                                not judged
+Equivalence                             3 of 12,943 points              R8     ``u_elastic_buffer`` points rest on
+                                                                               20,000 random cycles
+``scan_out[*]`` in functional mode      undefined                       --     no test checks the tester's use of it
+======================================  ==============================  =====  ==========================================
+
+The closure round before release 1.0 adds antenna figures to the lane
+abstract's pins, a strict antenna check held to the deck's 200 with the
+input pad receiver gates as named exceptions, and a proof of the scan
+enables behind the functional multicycle paths. The figures above will be
+replaced by those of the release run.

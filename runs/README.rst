@@ -98,7 +98,66 @@ C6     orbit_das   routed      +0.017    0         +0.089 fast   0         0    
                                                                                             R8's; SIGNOFF PASS
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
-2. Records
+2. Runs of record and rebuilds
+==============================
+
+Both levels are signed off in runs L2 (lane, outline of 1,620 x
+729.04 um fixed at freeze) and R8 (chip, die of 2,908 x 4,244.94 um),
+records ``das_lane_signoff_l2.txt``, ``orbit_das_signoff_r8.txt`` and
+``top_route_r8.rst``. R8 is ``make signoff`` of commit 1060ea9. Chip runs
+R4, R6 and R7 passed sign-off as well, and ``signoff/pending`` was empty
+at R8. The items that each run closed are the following:
+
+- R6 closed the ADC capture and link trees (skew 0.267 and 0.230 ns at
+  slow, against 1.052 and 1.125 ns in R4) and the project's strict
+  antenna check (``make check-antenna-top``, the kit's antenna deck with
+  diode cells as the only protection, which sign-off does not run). That
+  check had found a buffer macro input at a cumulative ratio of 252 in R3
+  and R4.
+- R7 closed the core tree's chip-wide skew, 0.903 ns at slow in R6 against
+  0.8 ns. A clock ECO stage on the routed chip gives the lane pins of a
+  slow lane clock net their own buffers, so that the long net is routed on
+  the clock layers, and delays buffer macro clock pins that lead the core
+  mean (``top_route_r7.rst``). R8 holds it at 0.699 ns, and ``make
+  top-trees`` holds the final chip's trees to their targets.
+- R8 left two thin figures, within their limits. Three receiver gates
+  inside input pad cells read antenna ratios of 203 to 206 in the strict
+  check, under its allowance of 220 against the deck's 200. The setup
+  slack of ``link_data[0]`` at slow is +0.017 ns, the smallest margin of
+  the chip.
+
+The following table gives the rebuilds that showed the runs of record to
+repeat. Each is ``make signoff`` in a checkout with an empty build folder
+unless noted, and each gave SIGNOFF PASS at both levels.
+
+=====  =======  =======  ============  ===================================================
+Run    Commit   Threads  Time          Result
+=====  =======  =======  ============  ===================================================
+C1     f775f03  8        1 h 50 min    lane equal to L2 byte for byte; chip routed
+                                       differently from R6 (``clean_build_c1.rst``)
+C3     1060ea9  8        --            started together with R8 in a second checkout,
+                                       from the clock stage; databases from the tree to
+                                       ``6_final.odb``, netlist, DEF and GDS geometry
+                                       equal to R8's, with equal figures
+C4     2eb72c1  8        1 h 51 min    netlists and DEFs of both levels equal to L2's and
+                                       R8's byte for byte, GDS files differ only in their
+                                       time stamps
+C5     ae9f3d3  4        2 h 12 min    every netlist, DEF, routed database and figure
+                                       equal to C4's
+C6     79fcbd8  8        2 h           on a replaced machine; every recorded figure
+                                       equal to L2's and R8's; ``.ci/run`` passed there
+                                       too
+=====  =======  =======  ============  ===================================================
+
+C1 routed differently from R6 because the clock stage ordered two steps by
+memory address before commit 1060ea9 (``top_route_r8.rst``). R8 and C3
+then showed that the chip rebuilds equal in any build folder. Commits
+2eb72c1, ae9f3d3 and 79fcbd8 differ from 1060ea9 in documents, run
+records, a layout picture and comments only, so their builds stand for
+R8. Builds at 4 and 8 threads gave equal results, and no other thread
+count was run.
+
+3. Records
 ==========
 
 Each run that decided something has a short record in this folder, named

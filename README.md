@@ -9,7 +9,7 @@ polarization and unwrap its phase. The chip top (`orbit_das`) merges the
 lanes back into gate order and sends the differential phase across a
 programmable gauge on a DDR link, one 16-bit word per gate.
 
-<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R8"> <img src="runs/das_lane_final.png" width="420" alt="das_lane routed, run L2">
+<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R8">
 
 The design is specified in `doc/specification.rst` and its ports and
 registers in `doc/interface.rst`. The plan review is in
@@ -19,53 +19,32 @@ registers in `doc/interface.rst`. The plan review is in
 
 Both levels are **signed off**: the machine's `signoff` command gives
 SIGNOFF PASS in a whole run, DRC and LVS included, for the lane `das_lane`
-(run L2) and for the chip `orbit_das` (run R8, `make signoff` of commit
-1060ea9; runs R4, R6 and R7 passed too). `signoff/pending` is empty. The
-RTL is frozen at commit 82f6b80, with two later changes to the link output
-cells that the chip's sign-off called for (specification, section 12).
+(run L2, commit 02a6084) and for the chip `orbit_das` (run R8, `make
+signoff` of commit 1060ea9). The figures below come from these two runs.
+Run C6 rebuilt both levels from an empty folder and reproduced every
+recorded figure. The RTL is frozen at commit 82f6b80, with two later
+changes to the link output cells that the chip's sign-off called for
+(specification, section 12). The history of the runs and their
+repeatability is kept in `runs/README.rst`.
 
-- `das_lane`: outline fixed at freeze (1,620 x 729.04 um), run L2,
-  `runs/das_lane_signoff_l2.txt`.
-- `orbit_das`: die 2,908 x 4,244.94 um, run R8, `runs/orbit_das_signoff_r8.txt`
-  and `runs/top_route_r8.rst`.
-- The chip rebuilds equal in any build folder. `make signoff` at commit
-  1060ea9 ran in two checkouts at once (runs R8 and C3, 8 threads): the
-  chip's databases from the clock tree to `6_final.odb`, its netlist, DEF
-  and GDS geometry came out equal, and both gave SIGNOFF PASS at both
-  levels with equal figures. Before that commit the clock stage ordered
-  two steps by memory address, which is why run C1 routed differently
-  from R6 (`runs/top_route_r8.rst`). The lane had already rebuilt byte
-  for byte in run C1.
-- Commit 2eb72c1 rebuilds the runs of record. `make signoff` of it
-  in a new checkout with an empty build folder (run C4, 8
-  threads, 1 hour 51 minutes) gave SIGNOFF PASS at both levels, with
-  netlists and DEFs equal to L2's and R8's byte for byte and GDS files
-  that differ only in their time stamps (`runs/clean_build_c1.rst`).
-- Closed in R7 and held in R8: the core clock tree's chip-wide skew (0.699
-  ns at the slow corner in R8 against 0.8 ns; 0.903 ns in R6). A clock
-  ECO stage on the routed chip gives the lane pins of a slow lane clock
-  net their own buffers, so that the long net is routed on the clock
-  layers, and delays buffer macro clock pins that lead the core mean
-  (`runs/top_route_r7.rst`). `make top-trees` holds the final chip's
-  trees to their targets.
-- Closed in R6: the ADC capture and link trees (skew 0.267 and 0.230 ns
-  at slow, 1.052 and 1.125 ns in R4) and the project's strict antenna
-  check (`make check-antenna-top`, the kit's antenna deck with diode cells
-  as the only protection, which sign-off does not run), which had found a
-  buffer macro input at a cumulative ratio of 252 in R3 and R4.
-- Noted, within limits: three receiver gates inside input pad cells read
-  antenna ratios of 203 to 206 in the strict check (R8), under its
-  allowance of 220 against the deck's 200. The setup slack of the link
-  output `link_data[0]` at the slow corner is +0.017 ns, the smallest
-  margin of the chip.
-- Repeatable at 4 and 8 threads. The same `make signoff` at 4 threads
-  (run C5, commit ae9f3d3, 2 hours 12 minutes) gave results equal to C4's
-  in every netlist, DEF, routed database and figure. No other thread count was
-  run.
-- Rebuilt on a replaced machine. `make signoff` of 79fcbd8 in a new
-  checkout (run C6, 8 threads, 2 hours) gave SIGNOFF PASS at both levels
-  with every recorded figure equal to L2's and R8's; the CI command passed
-  there too (`runs/clean_build_c1.rst`, section 5).
+Closed: every target in the table below, including the chip-wide core
+clock skew (closed in R7), the ADC capture and link tree skews and the
+project's strict antenna check (closed in R6).
+
+Open or thin:
+
+- The setup slack of the link output `link_data[0]` at the slow corner is
+  +0.017 ns, the smallest margin of the chip.
+- Three receiver gates inside input pad cells read antenna ratios of 203
+  to 206 in the strict check (R8), under its allowance of 220 against the
+  deck's 200.
+- A closure round before release 1.0 adds antenna figures to the lane
+  abstract, a strict antenna check at 200 with the pad receivers as named
+  exceptions, a scan-enable proof for the functional multicycle paths and
+  a chip floorplan check in CI. Its run will replace the figures below.
+
+The integrator's view of the chip, with every known limit, is in
+`doc/integration.rst`.
 
 The following table gives the targets against the measured results. Each
 figure names its run (`runs/README.rst`) and the commit it was measured on.
@@ -123,27 +102,29 @@ runs of L2 and R8).
 ## Tools
 
 The build needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP
-SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the
-project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as
-signed off.
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and the
+IHP SG13G2 kit in `$PDK_ROOT`. It also needs the machine's `signoff`
+command, which is the project's sign-off. Only a `signoff` verdict of
+SIGNOFF PASS counts as signed off.
 
-## Running
+## Building
 
 ```
-.ci/run                 # the test command: benches, lane flow to placement, early sign-off
-make cases              # regenerate tests/cases from the model
-make lane-place         # lane flow through placement
-make top-place          # chip flow through placement
-make check-scan-lane check-four-state
-make check-antenna-top  # antenna ratios of the chip's GDS, diode cells as the only protection
-make top-trees          # insertion and skew of the chip's clock trees against their targets
-make signoff            # every level to GDS and the whole sign-off, lane first
-make handoff            # GDS, netlist, SPEF, SDC, lane LEF and Liberty, hold-cell report per level
+make bench              # RTL benches of both levels through signoff
+make ci                 # the CI command (.ci/run): benches, lane flow to placement, early sign-off
+make signoff            # every level to GDS, the whole sign-off, lane first, and the project's checks
+make handoff            # hand-off views of a signed-off build into build/handoff
 ```
 
-The runs of record were built with `LANE_CORES=8 TOP_CORES=8`. Builds at
-4 and 8 threads gave equal results (runs C4 and C5); no other thread count
-was run, so pin the count to repeat a run of record.
+Every generated file goes into `build/`, which is not committed. The
+lane and chip stages run at `LANE_CORES` and `TOP_CORES` threads, and
+`NUM_CORES` is exported to every tool that make starts. All three are 4
+by default (`.ci/run` sets `NUM_CORES` to 8). The runs of
+record were built with `LANE_CORES=8 TOP_CORES=8 NUM_CORES=8`. Builds at 4
+and 8 threads gave equal results (runs C4 and C5), and no other thread
+count was run, so pin the count to repeat a run of record.
 
-`build/` holds every generated file and is not committed.
+Single stages can be run on their own, for example `make lane-place`,
+`make top-place`, `make top-trees` (insertion and skew of the chip's
+clock trees against their targets) and `make check-antenna-top` (antenna
+ratios of the chip's GDS with diode cells as the only protection).
