@@ -1,32 +1,32 @@
 name,figure,value
 das_lane,bench_gate_interval_cycles,8
 das_lane,bench_latency_cycles,34
-das_lane,cell_area_um2,278614
+das_lane,cell_area_um2,278886
 das_lane,core_area_um2,1.14373e+06
 das_lane,die_area_um2,1.18104e+06
 das_lane,excepted_endpoints,0
 das_lane,exceptions,4
-das_lane,hold_slack_ns,0.109887
+das_lane,hold_slack_ns,0.112497
 das_lane,period_ns,8.695
-das_lane,power_mw,16.4193
-das_lane,setup_slack_ns,0.548711
+das_lane,power_mw,16.4133
+das_lane,setup_slack_ns,0.517219
 das_lane,synth_cells,15809
 das_lane,timed_endpoints,6688
-das_lane,wire_length_um,953778
+das_lane,wire_length_um,954057
 orbit_das,bench_dropped_samples,0
 orbit_das,bench_gates_per_pulse,4096
 orbit_das,bench_pulse_rate_hz,12001
-orbit_das,cell_area_um2,454698
+orbit_das,cell_area_um2,452500
 orbit_das,core_area_um2,7.69771e+06
 orbit_das,die_area_um2,1.23443e+07
 orbit_das,excepted_endpoints,800
 orbit_das,exceptions,20
-orbit_das,hold_slack_ns,0.088942
+orbit_das,hold_slack_ns,0.077578
 orbit_das,max_delays_ns,8
 orbit_das,multicycles,3
 orbit_das,period_ns,8.695
-orbit_das,power_mw,124.537
-orbit_das,setup_slack_ns,0.016565
-orbit_das,synth_cells,13310
-orbit_das,timed_endpoints,17404
-orbit_das,wire_length_um,1.4823e+06
+orbit_das,power_mw,124.458
+orbit_das,setup_slack_ns,0.042592
+orbit_das,synth_cells,13115
+orbit_das,timed_endpoints,17421
+orbit_das,wire_length_um,1.4453e+06
