@@ -15,9 +15,9 @@ along the south edge takes the core clock from the southeast pad.
 
 The numbers are set in ``flow/orbit_das/plan.tcl`` and
 ``flow/orbit_das/floorplan.tcl``. Every table in this section that gives
-a measured figure names its run. Runs C6 and R8 are builds of the same
-design, and C6 reproduced every figure that R8 recorded, so the databases
-of C6 stand for those of R8.
+a measured figure names its run. Run R9 is the chip of the release build
+(release 1.0), and its databases, reports and logs are the source of
+every figure here.
 
 8.1 Die and core
 ----------------
@@ -27,7 +27,7 @@ seal ring of 70 um lie outside it, so the pads' inner edge is 320 um from
 the die edge. The core starts 40 um further in, which leaves room for the
 core ring. The following table derives the die and the core. The figures
 match the die area table of section 12 and were measured on
-``3_pdn.odb`` of run C6.
+``6_final.odb`` of run R9.
 
 =====================  ===============  ===================================================
 Item                   Value            Derivation
@@ -66,7 +66,7 @@ filler avoids that. The last south pad abuts the southeast corner cell.
 Signal pads are found through the port's net on their ``pad`` pin, and
 supply pads by instance name (``u_pad_vdd_north`` and so on). A pad of the
 netlist that has no slot stops the floorplan. The following table gives
-the slots of run C6, south and north edges from west to east, west and
+the slots of run R9, south and north edges from west to east, west and
 east edges from south to north.
 
 ======  ========  ============================================================
@@ -109,7 +109,8 @@ The lanes are placed R0, because their ports are all on their west edge
 0.38 um onto the track grid of its pins, which makes the channels
 39.98 um. The buffer macros are mirrored about x, so that the pins on
 their bottom edge face north to the framer and the link pads. The
-following table gives the regions as measured on ``3_pdn.odb`` of run C6.
+following table gives the regions as measured on ``6_final.odb`` of run
+R9.
 
 ==============  ===============================  ===========================================
 Region          Extent (um)                      Content
@@ -145,9 +146,8 @@ not converge.
 A core ring on TopMetal1 and TopMetal2 lies in the band between the pads
 and the core and is joined to the supply rings of the pad cells all round.
 The lanes bring their own TopMetal1 straps as supply pins, so over the
-lanes the top has only TopMetal2 straps, with vias onto those pins (189 on
-VDD and 198 on VSS for each lane in run C6). The following table gives the
-grid.
+lanes the top has only TopMetal2 straps, with vias onto those pins. The
+following table gives the grid.
 
 =========  =====================  ========  ==========  ===================================
 Layer      Use                    Width     Pitch       Placement
@@ -217,21 +217,20 @@ stopped a copy of the stage.
 
 Timing at placement is at the slow corner in functional mode with the
 SDC's 5% derates and uncertainties, and clocks are ideal. The following
-table gives the figures of ``reports/place_summary.rpt`` of run C6, whose
-``4_place.odb`` is the placement of R8.
+table gives the figures of ``reports/place_summary.rpt`` of run R9.
 
 =================================  ===============
 Item                               Value
 =================================  ===============
-Standard cells                     17,117, of which 1,734 buffers
-Cell area                          413,386 um2
-Worst slack, ``core_clk``          +0.802 ns
-Worst slack, ``spi_clk``           +6.921 ns
-Worst slack, ``adc_clk``           -1.065 ns
-Worst slack, ``link_clk``          -4.350 ns
-Worst slack, max-delay bounds      +2.866 ns
-Worst slack, reset recovery        +3.629 ns
-Setup TNS                          -63.896 ns
+Standard cells                     16,934, of which 1,707 buffers
+Cell area                          413,371 um2
+Worst slack, ``core_clk``          +0.803 ns
+Worst slack, ``spi_clk``           +6.910 ns
+Worst slack, ``adc_clk``           -0.918 ns
+Worst slack, ``link_clk``          -4.007 ns
+Worst slack, max-delay bounds      +2.914 ns
+Worst slack, reset recovery        +3.840 ns
+Setup TNS                          -59.984 ns
 Global placement                   0.5 min
 =================================  ===============
 
@@ -251,21 +250,21 @@ of each DDR output cell stay plain flops. A falling-edge register passes
 its bit within the shift cycle, which the chain check does not count. The
 DDR cells' launch registers drive their pin's XOR and nothing else, so
 that data and forwarded clock see the same load. The following table gives
-the registers of run C6.
+the registers of run R9.
 
 ====================================  =======
 Registers                             Count
 ====================================  =======
-Scan flops at the top                 3,927
+Scan flops at the top                 3,930
 Chain heads and tails                 16
 DDR output cell registers, 9 pins     36
 Other falling-edge registers          25
-Lockup latches (``sg13g2_dllrq_1``)   8
+Lockup latches (``sg13g2_dllrq_1``)   9
 Tail selects (``sg13g2_mux2_1``)      8
 ====================================  =======
 
 After global placement the scan flops are sorted by height and dealt into
-eight segments of 490 or 491 flops, the southernmost to chain 0, so that
+eight segments of 491 or 492 flops, the southernmost to chain 0, so that
 each segment lies beside its lane. Within a segment the flops of each
 clock domain (adc capture, adc link, spi, then core) are walked in stripes
 30 um high from north to south. A lockup latch clocked by the launching
@@ -288,7 +287,7 @@ chain of ``sg13g2_buf_16`` about 400 um apart. Its nets carry the rule
 ``clock_trunk`` (twice the spacing on every layer, twice the width up to
 Metal5), and clock nets that drive no register route on Metal5 and
 TopMetal1. The following table gives the trunks as planned, with the
-buffers as placed in ``6_final.odb`` of run C6.
+buffers as placed in ``6_final.odb`` of run R9.
 
 =======  =======  ===========================================  ==================
 Trunk    Buffers  Path (um)                                    Root net
@@ -296,14 +295,14 @@ Trunk    Buffers  Path (um)                                    Root net
 core     9        (2,125, 386) west to (880, 386), north to    ``core_clock``
                   (905, 2,124) between lane 1 and lane 2
 link     10       (372, 1,746) north to (372, 3,878), east to  ``adc_link_clock``
-                  (1,320, 3,829) under the link pads
+                  (1,338, 3,829) under the link pads
 =======  =======  ===========================================  ==================
 
 Below each root the tree builder makes the branches, with clusters of at
 most eight sinks within 100 um, buffers 250 um apart, and
 ``sg13g2_buf_2`` to ``sg13g2_buf_8``. It balances the lanes' clock pins by
 the insertion that their views give. The following steps come before or
-after it. The counts are those of the clock stage log of run C6.
+after it. The counts are those of the clock stage log of run R9.
 
 - The falling-edge registers hang on one inverter per RTL block. Each is
   split into ``sg13g2_inv_4`` copies of at most eight registers within
@@ -312,16 +311,16 @@ after it. The counts are those of the clock stage log of run C6.
   at the slow corner. Each inverter copy and lockup latch more than 0.15 ns
   behind its tree's mean is moved up its branch, below the root and within
   200 um for a latch and 1,000 um for an inverter, to the net that arrives
-  early by that excess (28 moved).
+  early by that excess (27 moved).
 - Falling-edge sinks that no move brings within 0.15 ns share a branch
   buffer (``sg13g2_buf_4``) of their own, fed from a net further up the
-  branch or from a buffer on the root's input (8 buffers). Sinks that then
+  branch or from a buffer on the root's input (9 buffers). Sinks that then
   lead the mean by more than 0.15 ns get delay cells.
 - The eight chain heads in the south band lie too far below the core root
   for such a move. Their inverters are replaced by two ``sg13g2_inv_4``,
   one for every four heads, fed from the core trunk buffer at x 1,325 um
   through delay cells, largest first, until the heads reach the core
-  register mean at the slow corner. Five cells were added (3.659 ns
+  register mean at the slow corner. Five cells were added (3.660 ns
   against a mean of 3.640 ns on the clock stage's estimate).
 - The buffer macros' clock pins are taken off before the tree and hung on
   the tree buffer that lands them 0.10 ns ahead of their tree's register
@@ -345,17 +344,18 @@ spi and adc muxes' scan inputs bring those trees' shift-mode register mean
 onto the core tree's at the slow corner. The capture and link trees share
 the adc mux, so the average of their two means is matched. The
 functional clocks never pass these cells. The following table gives the
-branches in ``6_final.odb`` of run C6, chains of ``sg13g2_buf_16`` along
-the top of the south band and up the west side of the strip.
+branches in ``6_final.odb`` of run R9, chains of ``sg13g2_buf_16`` along
+the top of the south band and up the west side of the strip, with the
+delay cells counted in the clock stage log.
 
 ======  =======  ==========================================  ==========================
 Branch  Buffers  Path (um)                                   Delay cells
 ======  =======  ==========================================  ==========================
-core    4        (1,247, 439) east to (2,525, 439)           none
-adc     4        (400, 439) north to (400, 1,338), west to   ``sd3``, ``sd2``, one
-                 the adc mux                                 ``sg13g2_buf_2``
-spi     6        (400, 435) north to (400, 2,041), east to   four ``sd3``, two
-                 the spi mux                                 ``sg13g2_buf_2``
+core    4        (1,247, 438) east to (2,525, 438)           none
+adc     4        (400, 438) north to (400, 1,338), west to   four
+                 the adc mux
+spi     6        (400, 435) north to (400, 2,139), east to   five
+                 the spi mux
 ======  =======  ==========================================  ==========================
 
 Hold is repaired in both modes. The functional constraints cut the paths
@@ -367,25 +367,25 @@ because their inputs lost up to 0.22 ns of hold slack between the
 global-route estimate and extraction in run R2.
 
 After detailed routing the core tree is trimmed once more on an
-extraction of the routed chip (specification, section 9). In run C6, as
-in R8, this gave lanes 0 and 1 an ``sg13g2_buf_8`` driver each and the
-write clock of ``u_buf_lo`` one delay cell (3.205 to 3.407 ns against
-3.412 ns). The following table gives the sinks' arrival from the pad on
-the final chip, from ``make top-trees`` in run C6, whose figures equal
-R8's.
+extraction of the routed chip (specification, section 9). In run R9 no
+lane needed a driver of its own, and the write clocks of ``u_buf_lo``
+(3.297 to 3.393 ns) and ``u_buf_hi`` (3.349 to 3.461 ns) got one delay
+cell each against a target of 3.421 ns. The following table gives the
+sinks' arrival from the pad on the final chip, from ``make top-trees`` in
+run R9.
 
 =======  ======  =====  ========  =========  ========  =========
 Tree     Corner  Sinks  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =======  ======  =====  ========  =========  ========  =========
-core     slow    2,714  3.310     3.516      4.009     0.699
-core     typ     2,714  2.113     2.250      2.604     0.491
-core     fast    2,714  1.436     1.533      1.820     0.384
-capture  slow    1,106  1.948     2.027      2.214     0.266
-capture  typ     1,106  1.215     1.281      1.402     0.188
-capture  fast    1,106  0.785     0.838      0.927     0.142
-link     slow    114    2.718     2.843      2.949     0.231
-link     typ     114    1.742     1.817      1.882     0.141
-link     fast    114    1.185     1.231      1.269     0.084
+core     slow    2,716  3.347     3.523      4.061     0.715
+core     typ     2,716  2.143     2.250      2.664     0.521
+core     fast    2,716  1.461     1.530      1.887     0.426
+capture  slow    1,107  1.856     1.948      2.035     0.179
+capture  typ     1,107  1.177     1.228      1.301     0.124
+capture  fast    1,107  0.774     0.803      0.869     0.095
+link     slow    114    2.646     2.752      2.888     0.241
+link     typ     114    1.694     1.758      1.856     0.162
+link     fast    114    1.148     1.190      1.242     0.094
 =======  ======  =====  ========  =========  ========  =========
 
 The targets are 5.9 ns insertion and 0.8 ns skew for the core tree, and
@@ -397,7 +397,7 @@ core sinks are the lanes' clock pins.
 
 Before global routing an ``sg13g2_antennanp`` is placed beside every lane
 input pin and beside every gate that a lane output drives (408 diodes in
-run C6), since the lane's abstract carries no antenna figures. A diode
+run R9), since the lane's abstract carries no antenna figures. A diode
 also goes beside every buffer macro input that a cell other than a tie
 cell drives (98 diodes). Global routing uses Metal2 to TopMetal1 with
 adjustments of 0.65, 0.50 and 0.15 on Metal2, Metal3 and above. Slew,
@@ -422,32 +422,33 @@ SRAMs, whose bit-cell array is completed by the foundry. Squares of 4 um
 (4.4 um on Metal2) come first, then squares of 2 um and 1 um in what is
 left, 0.42 um from drawn metal. TopMetal1 and TopMetal2 get plates of
 5 x 10 um, 3 um from drawn metal. All fill stays 4.9 um inside the seal
-ring and lies in the top cell as plain shapes. Sign-off DRC of run R8,
+ring and lies in the top cell as plain shapes. Sign-off DRC of run R9,
 density included, is clean.
 
-The following table gives the results of the routed chip. The timing,
-IR drop and wire length were read from the sign-off outputs of run C6 and
-equal the figures recorded for R8. The counts were read from
-``6_final.odb`` and the stage logs of run C6, and the stage times are
-those of R8.
+The following table gives the results of the routed chip of run R9. The
+area, wire length, router violations and IR drop are the recorded
+sign-off figures of R9. The timing was read from the sign-off timing of
+run X2, whose chip layout is equal to R9's. The counts and stage times
+were read from ``6_final.odb``, the hold-cell report and the stage logs.
 
 ================================  ==========================================
 Item                              Value
 ================================  ==========================================
-Cell area                         454,698 um2
-Hold cells                        776, 2.79% of cell area
-Antenna diodes                    562
+Cell area                         452,500 um2
+Hold cells                        688, 2.48% of cell area
+Antenna diodes                    558
 Global-route overflow             0
-Wire length                       1,482,299 um (routed)
+Wire length                       1,445,301 um (routed)
 Router violations                 0
-Setup WNS, func, slow             +0.017 ns (``link_data[0]``)
-Setup WNS, shift, slow            +5.709 ns
-Hold WNS, slow, typical, fast     +0.225, +0.138, +0.089 ns
-Link outputs, setup               +0.017 slow, +2.000 typical, +3.031 fast
-Link outputs, hold                +2.000 slow, +0.886 typical, +0.218 fast
-IR drop, VDD and VSS              1.133%, 0.670%
-Stage times, 8 threads            tree 627 s, global route 454 s, detailed
-                                  route 486 s, fill 181 s
+Setup WNS, func, slow             +0.043 ns (``link_frame``)
+Setup WNS, shift, slow            +5.715 ns
+Hold WNS, func, slow, typ, fast   +0.342, +0.193, +0.105 ns
+Hold WNS, shift, fast             +0.078 ns
+Link outputs, setup               +0.043 slow, +1.915 typical, +2.946 fast
+Link outputs, hold                +2.413 slow, +1.090 typical, +0.261 fast
+IR drop, VDD and VSS              1.136%, 0.661%
+Stage times, 8 threads            tree 596 s, global route 476 s, detailed
+                                  route 629 s, fill 204 s
 ================================  ==========================================
 
 The link outputs are timed with one corner in a session, since a

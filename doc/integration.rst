@@ -10,11 +10,13 @@ Orbit-DAS is a full chip in IHP SG13G2 with its own pad ring. The die is
 2,908.00 x 4,244.94 um and holds 77 pads, four hardened lanes
 (``das_lane``) and two elastic-buffer SRAMs. The pins and registers are
 given in the Orbit-DAS interface, and the design in the Orbit-DAS
-specification. Every figure below names the run that made it. The chip
-run of record is R8 (commit 1060ea9) and the lane run of record is L2
-(commit 02a6084). Run C6 rebuilt both from an empty folder and reproduced
-every figure that R8 and L2 recorded, so a figure read from the outputs of
-C6 stands for R8.
+specification. Every figure below names the run that made it.
+
+Release 1.0 is commit 9db25d3. It was built and signed off as commit
+236c0fb, and 9db25d3 adds only the sign-off figures that this build
+recorded. The release build holds the lane run L3 and the chip run R9.
+The chip timing figures were read from run X2, whose chip layout is equal
+to R9's and whose lane is equal to L3, so they are the figures of R9.
 
 1. Deliverables
 ===============
@@ -61,7 +63,7 @@ bond pad on its outer edge, at a pitch of 81 um.
 
 The chip has two supply domains. The core supply feeds the standard
 cells, SRAMs and lanes, and the IO supply feeds the pad drivers and
-receivers. The following table gives the supply pads of the C6 database,
+receivers. The following table gives the supply pads of the R9 database,
 one of each kind on every edge.
 
 =========  ========================  =========  ======  ==========================
@@ -74,8 +76,8 @@ IOVSS      ``sg13g2_IOPadIOVss``     0 V        4       S27, W26, N13, E2
 =========  ========================  =========  ======  ==========================
 
 The core grid is timed from 1.08 to 1.32 V and the pads from 3.0 to 3.6 V
-(section 6). The static IR drop of R8 is 1.133% on VDD and 0.670% on VSS
-with ideal supplies at the four pads of each net. IOVDD and IOVSS were not
+(section 6). The static IR drop of R9 is 1.136% (13.6 mV) on VDD and
+0.661% (7.94 mV) on VSS with ideal supplies at the four pads of each net. IOVDD and IOVSS were not
 analysed.
 
 Each output is timed into an 8 pF board load. The 20 output pads are
@@ -139,14 +141,14 @@ The ADC launches data on both edges of ``adc_clk``, valid from 4.5 ns
 after an edge to 1.0 ns after the next, and the chip captures each half on
 the opposite edge (interface, section 3). The following table gives the
 worst margins of the capture registers against that window in the
-sign-off timing of run C6.
+sign-off timing of run R9.
 
 ========  ==========  ==========
 Corner    Setup (ns)  Hold (ns)
 ========  ==========  ==========
-slow      +1.245      +2.413
-typical   +2.616      +1.885
-fast      +3.368      +1.628
+slow      +1.243      +2.478
+typical   +2.620      +1.904
+fast      +3.373      +1.627
 ========  ==========  ==========
 
 4.2 Output link
@@ -154,17 +156,16 @@ fast      +3.368      +1.628
 
 Each link pin changes 1.0 to 6.0 ns after the ``link_clk`` edge that opens
 its half, and the receiver captures on the opposite edge (interface,
-section 4). The budget of this window is given in the link part of the
-specification, section 9. The following table gives the worst margins of
-``link_data[*]`` and ``link_frame`` in the sign-off timing of run C6,
-which equal R8's.
+section 4). The budget of this window is given in the specification,
+section 9.1. The following table gives the worst margins of
+``link_data[*]`` and ``link_frame`` in the sign-off timing of run R9.
 
 ========  ==========  ==========
 Corner    Setup (ns)  Hold (ns)
 ========  ==========  ==========
-slow      +0.017      +2.000
-typical   +2.000      +0.886
-fast      +3.031      +0.218
+slow      +0.043      +2.413
+typical   +1.915      +1.090
+fast      +2.946      +0.261
 ========  ==========  ==========
 
 The setup margin at the slow corner is the smallest of the chip
@@ -179,11 +180,11 @@ edge (interface, section 5). The following table gives the budgets that
 the sign-off constraints hold, in ns from the ``spi_sclk`` edge named.
 
 ================  ===========  =====  =====  ===========================================
-Signal            Edge         Min    Max    Worst margins, run C6
+Signal            Edge         Min    Max    Worst margins, run R9
 ================  ===========  =====  =====  ===========================================
-``spi_mosi`` in   falling      0.0    10.0   setup +12.254 slow, hold +24.902 fast
-``spi_cs_n`` in   falling      0.0    10.0   recovery +9.540 slow, removal +0.554 fast
-``spi_miso`` out  rising, at   0.0    10.0   setup +5.487 slow, hold +27.461 fast
+``spi_mosi`` in   falling      0.0    10.0   setup +12.186 slow, hold +24.936 fast
+``spi_cs_n`` in   falling      0.0    10.0   recovery +9.117 slow, removal +0.617 fast
+``spi_miso`` out  rising, at   0.0    10.0   setup +5.032 slow, hold +27.578 fast
                   the host
 ================  ===========  =====  =====  ===========================================
 
@@ -195,8 +196,8 @@ edge and the minimum its hold time.
 
 ``pulse_trig`` is launched on ``adc_clk`` and is high for the first 8
 cycles of each pulse. It is timed with an output budget of 8.0 ns setup
-and 0.0 ns hold against ``adc_clk``. In run C6 the worst margins are
-+3.570 ns setup at the slow corner and +2.374 ns hold at the fast corner.
+and 0.0 ns hold against ``adc_clk``. In run R9 the worst margins are
++3.771 ns setup at the slow corner and +2.314 ns hold at the fast corner.
 
 5. Test
 =======
@@ -218,32 +219,32 @@ registers and ends on the rising-edge tail register
 the lockup latches pass a bit within the cycle, so a chain's length
 counts its rising-edge registers, and a bit shifted in at ``scan_in[c]``
 appears at ``scan_out[c]`` after that many rising edges. The following
-table gives the chains of run C6 from
+table gives the chains of run R9 from
 ``build/orbit_das/reports/scan_chains.txt``.
 
 =====  ======  =========  ===========  ========  ======================
 Chain  Lane    Lane regs  Top segment  Length    Shift delay at 25 MHz
 =====  ======  =========  ===========  ========  ======================
-0      0       735        490          1,226     49.04 us
+0      0       735        491          1,227     49.08 us
 1      0       735        491          1,227     49.08 us
 2      1       735        491          1,227     49.08 us
-3      1       735        491          1,227     49.08 us
+3      1       735        492          1,228     49.12 us
 4      2       735        491          1,227     49.08 us
 5      2       735        491          1,227     49.08 us
 6      3       735        491          1,227     49.08 us
-7      3       735        491          1,227     49.08 us
+7      3       735        492          1,228     49.12 us
 =====  ======  =========  ===========  ========  ======================
 
 The length is the lane chain, the top segment and the tail register. The
-chains hold 9,807 scan flops (1,470 in each lane and 3,927 at the top).
+chains hold 9,810 scan flops (1,470 in each lane and 3,930 at the top).
 The following table gives the pin budgets of the shift constraints, in ns
-from the rising edge of ``scan_clk``, with the worst margins of run C6.
+from the rising edge of ``scan_clk``, with the worst margins of run R9.
 
 =================  =====  =====  ============================================
-Pin                Min    Max    Worst margin, run C6
+Pin                Min    Max    Worst margin, run R9
 =================  =====  =====  ============================================
-``scan_in[*]``     0.0    16.0   setup +4.041 fast, hold +15.712 slow
-``scan_out[*]``    0.0    16.0   setup +11.233 slow, hold +3.289 fast
+``scan_in[*]``     0.0    16.0   setup +4.043 fast, hold +15.690 slow
+``scan_out[*]``    0.0    16.0   setup +11.285 slow, hold +3.323 fast
 =================  =====  =====  ============================================
 
 For ``scan_out[*]`` the maximum is the tester's setup time before the
@@ -262,9 +263,9 @@ holds ``scan_mode`` and ``scan_en`` high, the functional clocks low,
 ``rst_n`` and ``spi_cs_n`` high and every other input at 0, and clocks
 ``scan_clk`` at 40 ns. Each chain starts unknown and is fed 256 random
 bits after its length. The first known bit at ``scan_out[c]`` must come
-exactly at the chain's length and every later bit must match. In run C6
-all eight chains passed in 1,483 cycles, with chain 0 measured at 1,226
-and chains 1 to 7 at 1,227.
+exactly at the chain's length and every later bit must match. On the
+netlists of run R9 all eight chains passed in 1,484 cycles, with chains 3
+and 7 measured at 1,228 and the other six at 1,227.
 
 The simulation does not cover the capture cycle with ``scan_en`` low,
 timing (it reads no SDF), test patterns or fault coverage. The SRAMs are
@@ -291,14 +292,14 @@ The kit gives the SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist`` at the top,
 The fast corner therefore times them with the -55 C model against the
 cells' -40 C, and the fast hold figures at SRAM pins rest on that model.
 
-The following figures rest on estimates, as the sign-off of R8 notes:
+The following figures rest on estimates, as the sign-off of R9 notes:
 
 - Parasitics come from the kit's nominal OpenRCX rules, with the slow and
   fast corners scaled to 1.12 and 0.88 of the capacitance.
 - The chip is timed with the lane's Liberty views. ``make
-  check-flat-timing`` times both levels flat at three corners and passed
-  on R8 and L2.
-- Power (124.54 mW in R8) uses activity from a run without cell delays,
+  check-flat-timing`` times both levels flat at three corners in both
+  modes and passed on R9 and L3.
+- Power (124.46 mW in R9) uses activity from a run without cell delays,
   so glitch power is left out, and counts each lane with its own run.
 - IR drop is static with ideal supplies and leaves out the pads' own
   current.
@@ -316,24 +317,28 @@ its figure and run.
 ======================================  ==============================  =====  ==========================================
 Item                                    Figure                          Run    Note
 ======================================  ==============================  =====  ==========================================
-Link output setup, slow                 +0.017 ns (``link_data[0]``)    R8     smallest margin of the chip
-Link output hold, fast                  +0.218 ns (``link_frame``)      R8     smallest link hold margin
-Chip hold, fast                         +0.089 ns                       R8     write data of ``u_buf_lo``, both modes
-Receiver gates in input pads, strict    203 to 206 (worst 206.1)        R8     three gates, under the allowance of 220
-antenna check                                                                  against the deck's 200
-Antenna on pins without gate area       not checked                     R8     sign-off skips the inputs of
-                                                                               ``das_lane``, ``bondpad_70x70`` and
-                                                                               ``sg13g2_IOPadOut16mA``; the chip has a
-                                                                               diode at every lane input
-Output pad load                         8 pF against a 2.1 pF limit     R8     held to the pad's delay tables, slew
+Link output setup, slow                 +0.043 ns (``link_frame``)      R9     smallest margin of the chip, the nine
+                                                                               chains still differ by 0.145 ns at slow
+                                                                               (specification, section 9.1)
+Link output hold, fast                  +0.261 ns (``link_data[5]``)    R9     smallest link hold margin
+Chip hold, fast                         +0.078 ns shift, +0.105 ns      R9     ``u_sample_fifo`` registers
+                                        func
+Read-side soft reset                    not fixed, not tested           --     the writer of ``sample_fifo`` or
+                                                                               ``elastic_buffer`` can see a full buffer
+                                                                               for one cycle and count a spurious drop
+Antenna on pins without gate area       not checked                     R9     sign-off skips the inputs of
+                                                                               ``bondpad_70x70`` and
+                                                                               ``sg13g2_IOPadOut16mA``
+Output pad load                         8 pF against a 2.1 pF limit     R9     held to the pad's delay tables, slew
                                         at slow                                not judged
-Equivalence                             3 of 12,943 points              R8     ``u_elastic_buffer`` points rest on
+Equivalence                             3 of 12,943 points              R9     ``u_elastic_buffer`` points rest on
                                                                                20,000 random cycles
-``scan_out[*]`` in functional mode      undefined                       --     no test checks the tester's use of it
+``scan_out[*]`` sampling                only while ``scan_en`` is high  --     no test checks that a tester keeps to it,
+                                                                               three timing exceptions rest on it
+                                                                               (specification, section 5.4)
+Parasitics, power, IR drop              estimates                       R9     section 6
 ======================================  ==============================  =====  ==========================================
 
-The closure round before release 1.0 adds antenna figures to the lane
-abstract's pins, a strict antenna check held to the deck's 200 with the
-input pad receiver gates as named exceptions, and a proof of the scan
-enables behind the functional multicycle paths. The figures above will be
-replaced by those of the release run.
+The strict antenna check holds every marker to the deck's 200 and finds
+none on the chip layout of run X2, which is equal to R9's, so the
+exception for the receiver gates of ``sg13g2_IOPadIn`` is not needed.

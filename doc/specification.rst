@@ -726,6 +726,20 @@ every pin stand in one pattern below the pin's pad, so that each stage
 drives the same wire, and the pitch of the pattern keeps the chain delay
 at the fast corner no shorter than that of the fastest chain of R8.
 
+The following table gives the binding margins of run R9 against R8. The
+chains still differ by 0.145 ns at the slow corner after routing (4.37 to
+4.51 ns), because the router gives equal patterns different wires, and
+the pins keep between +0.043 and +0.208 ns of setup there.
+
+======  =====  ================  =======  =========  =====  ===========  ======  ======
+Corner  Check  Pin               Offset   Pad        Edges  Uncertainty  Derate  Slack
+======  =====  ================  =======  =========  =====  ===========  ======  ======
+slow    setup  ``link_frame``    4.769    +0.005     r r    0.600        0.589   +0.043
+fast    hold   ``link_data[5]``  1.544    -0.325     f r    0.050        0.234   +0.261
+======  =====  ================  =======  =========  =====  ===========  ======  ======
+
+The sum of the two margins grew from 0.235 ns in R8 to 0.304 ns.
+
 10. Scan
 ========
 
@@ -769,9 +783,14 @@ Commit   Change                                 Reason
                                                 slow, the last delay stage driving its pad
 ac35fb1  link pins launched by a register pair  the same miss: with drivers alone no stage count met
          and an XOR, with edge trims            both ends (ECO estimates on the R2 layout)
+ebf91a1  both FIFOs' write sides keep their     failing restart tests: a core soft reset sent a
+         published Gray pointers until the      stale link word, and an adc soft reset cut a
+         flush is acknowledged                  pulse (section 5.2)
 =======  =====================================  ====================================================
 
-Neither change touches the lane.
+None of the changes touches the lane. Release 1.0 is commit 9db25d3, which
+the release build of commit 236c0fb signed off (runs L3 and R9); 9db25d3
+adds only the figures that build recorded.
 
 The lane outline is fixed at freeze from the standard-cell area at
 placement, so that the cells fill 52% of the rows that remain after the

@@ -96,6 +96,21 @@ C6     das_lane    routed      +0.549    0         +0.110 fast   0         0    
                                                                                             L2's; SIGNOFF PASS
 C6     orbit_das   routed      +0.017    0         +0.089 fast   0         0      454,698   same make signoff: figures equal to
                                                                                             R8's; SIGNOFF PASS
+X1     orbit_das   global      --        --        --            --        --     --        link chains in one pattern per pad;
+                   route                                                                    stopped with DPL-0036 on two repair
+                                                                                            buffers over lane 3
+X2     das_lane    routed      +0.517    0         +0.112 fast   0         0      278,886   diodes on 52 SRAM input nets; strict
+                                                                                            antenna deck finds no marker;
+                                                                                            SIGNOFF PASS
+X2     orbit_das   routed      +0.043    0         +0.078 fast   0         0      452,500   link pattern, restart RTL fix: link
+                                                                                            setup +0.043, hold +0.261; sign-off
+                                                                                            timing only; strict antenna clean
+L3     das_lane    routed      +0.517    0         +0.112 fast   0         0      278,886   release build, make signoff of
+                                                                                            236c0fb: equal to X2; SIGNOFF PASS,
+                                                                                            and with --release
+R9     orbit_das   routed      +0.043    0         +0.078 fast   0         0      452,500   release build: DEF equal to X2;
+                                                                                            SIGNOFF PASS, and with --release;
+                                                                                            hold cells 2.48%; core skew 0.715
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Runs of record and rebuilds
@@ -120,11 +135,14 @@ at R8. The items that each run closed are the following:
   the clock layers, and delays buffer macro clock pins that lead the core
   mean (``top_route_r7.rst``). R8 holds it at 0.699 ns, and ``make
   top-trees`` holds the final chip's trees to their targets.
-- R8 left two thin figures, within their limits. Three receiver gates
-  inside input pad cells read antenna ratios of 203 to 206 in the strict
-  check, under its allowance of 220 against the deck's 200. The setup
-  slack of ``link_data[0]`` at slow is +0.017 ns, the smallest margin of
-  the chip.
+- R8 left two thin figures, within the limits then in force. The strict
+  antenna check read ratios of 203 to 206, under its allowance of 220
+  against the deck's 200. They were taken for receiver gates inside input
+  pad cells, but are the input latches of three SRAM pins in each lane
+  (``closure_r9.rst``). The setup slack of ``link_data[0]`` at slow is
+  +0.017 ns, the smallest margin of the chip.
+- The release build of commit 236c0fb (L3 and R9, ``closure_r9.rst``)
+  replaces L2 and R8 as the runs of record for release 1.0.
 
 The following table gives the rebuilds that showed the runs of record to
 repeat. Each is ``make signoff`` in a checkout with an empty build folder

@@ -9,7 +9,7 @@ polarization and unwrap its phase. The chip top (`orbit_das`) merges the
 lanes back into gate order and sends the differential phase across a
 programmable gauge on a DDR link, one 16-bit word per gate.
 
-<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R8">
+<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R9">
 
 The design is specified in `doc/specification.rst` and its ports and
 registers in `doc/interface.rst`. The plan review is in
@@ -17,31 +17,38 @@ registers in `doc/interface.rst`. The plan review is in
 
 ## Status
 
-Both levels are **signed off**: the machine's `signoff` command gives
-SIGNOFF PASS in a whole run, DRC and LVS included, for the lane `das_lane`
-(run L2, commit 02a6084) and for the chip `orbit_das` (run R8, `make
-signoff` of commit 1060ea9). The figures below come from these two runs.
-Run C6 rebuilt both levels from an empty folder and reproduced every
-recorded figure. The RTL is frozen at commit 82f6b80, with two later
-changes to the link output cells that the chip's sign-off called for
-(specification, section 12). The history of the runs and their
-repeatability is kept in `runs/README.rst`.
+Release 1.0 is commit 9db25d3. Both levels are **signed off**: in one
+`make signoff` of that design from a new checkout with an empty build
+folder (commit 236c0fb, whose recorded figures 9db25d3 adds), the
+machine's `signoff` command gave SIGNOFF PASS for the lane `das_lane`
+(run L3) and the chip `orbit_das` (run R9), DRC and LVS included, and
+every project check passed. `signoff run --release` then passed at both
+levels on the same build. The figures below come from L3 and R9
+(`runs/closure_r9.rst`). The RTL is frozen at commit 82f6b80; the later
+changes are listed in the specification, section 12. The history of the
+runs is kept in `runs/README.rst`.
 
-Closed: every target in the table below, including the chip-wide core
-clock skew (closed in R7), the ADC capture and link tree skews and the
-project's strict antenna check (closed in R6).
+Closed: every target in the table below. The closure round before the
+release added antenna figures to the lane abstract and diodes on the
+lane's SRAM input nets, so that the project's strict antenna check holds
+every net to the kit's 200 (none reaches it in R9); a proof of the
+functional multicycle paths (`make check-scan-enable`); exact restart
+figures after each reset, with an RTL fault in the FIFO flush found and
+mended; one placement pattern for the link delay chains; and a check of
+the chip floorplan in CI.
 
 Open or thin:
 
-- The setup slack of the link output `link_data[0]` at the slow corner is
-  +0.017 ns, the smallest margin of the chip.
-- Three receiver gates inside input pad cells read antenna ratios of 203
-  to 206 in the strict check (R8), under its allowance of 220 against the
-  deck's 200.
-- A closure round before release 1.0 adds antenna figures to the lane
-  abstract, a strict antenna check at 200 with the pad receivers as named
-  exceptions, a scan-enable proof for the functional multicycle paths and
-  a chip floorplan check in CI. Its run will replace the figures below.
+- The link output window is the chip's smallest setup margin: +0.043 ns
+  at the slow corner (`link_frame`), with +0.261 ns of hold at the fast
+  corner. The chains of the nine pins still differ by 0.145 ns at the
+  slow corner after routing (specification, section 9.1).
+- A read-side soft reset can let the writer of `sample_fifo` or
+  `elastic_buffer` see a full buffer for one cycle and count a spurious
+  drop. This is neither fixed nor tested.
+- No test checks that a tester keeps to the scan protocol (`scan_out` is
+  defined only while `scan_en` is high), on which three timing exceptions
+  rest (specification, section 5.4).
 
 The integrator's view of the chip, with every known limit, is in
 `doc/integration.rst`.
@@ -51,39 +58,39 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, ac35fb1; R8 sign-off, 1060ea9 |
-| Gates per pulse | 4,096 | 4,096 | chip bench workload, ac35fb1; R8 sign-off, 1060ea9 |
-| Dropped samples | 0 | 0 | chip bench workload, ac35fb1; R8 sign-off, 1060ea9 |
-| RTL coverage, lines and branches | at least 90% | 98.98% lines, 97.55% branches | R8 sign-off, 1060ea9 |
-| Lane latency | at most 40 cycles | 34 | L2 sign-off, 02a6084 |
-| Lane gate interval | at most 8 cycles | 8 | L2 sign-off, 02a6084 |
+| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, R9 sign-off, 236c0fb |
+| Gates per pulse | 4,096 | 4,096 | chip bench workload, R9 sign-off, 236c0fb |
+| Dropped samples | 0 | 0 | chip bench workload, R9 sign-off, 236c0fb |
+| RTL coverage, lines and branches | at least 90% | 98.99% lines, 97.64% branches | R9 sign-off, 236c0fb |
+| Lane latency | at most 40 cycles | 34 | L3 sign-off, 236c0fb |
+| Lane gate interval | at most 8 cycles | 8 | L3 sign-off, 236c0fb |
 | Lane size | about 17,000 cells | 15,809 synthesized, 20,481 placed and routed | L2, 02a6084 |
 | Top size | about 14,000 cells | 13,241 synthesized, 17,117 placed | T1, 433b728; R3, 79ba72f |
-| Lane setup, slow, 5% OCV | met in func and shift | +0.549 ns func, +6.037 ns shift | L2, 02a6084 |
-| Lane hold, func and shift | met at every corner | slow +0.272, typical +0.187, fast +0.110 ns | L2, 02a6084 |
-| Lane hold buffers | at most 10% of cell area | 2.97% | L2, 02a6084 |
-| Lane clock skew, SRAMs counted | at most 0.5 ns | 0.302 ns | L2, 02a6084 |
-| SRAM clock lead on lane registers | at most 0.4 ns | 0.189 ns slow | L2, 02a6084 |
-| Lane IR drop | at most 1.0% | 0.102% | L2, 02a6084 |
-| Lane DRC and LVS | clean | clean | L2, 02a6084 |
+| Lane setup, slow, 5% OCV | met in func and shift | +0.517 ns func, +6.041 ns shift | L3 sign-off, 236c0fb |
+| Lane hold, func and shift | met at every corner | slow +0.271, typical +0.189, fast +0.112 ns | L3 sign-off, 236c0fb |
+| Lane hold buffers | at most 10% of cell area | 2.97% | L3, 236c0fb |
+| Lane clock skew, SRAMs counted | at most 0.5 ns | 0.305 ns | L3, 236c0fb |
+| SRAM clock lead on lane registers | at most 0.4 ns | 0.190 ns slow | L3, 236c0fb |
+| Lane IR drop | at most 1.0% | 0.102% | L3 sign-off, 236c0fb |
+| Lane DRC and LVS | clean | clean | L3 sign-off, 236c0fb |
 | Lane utilization at freeze | 52% | 52.0% of the row area at placement | F1 and L2, 02a6084 |
 | Channels between lanes | at most 40 um | 39.98 um | T1, 433b728 |
-| Top setup, slow, 5% OCV | met in func and shift | +0.017 ns func (link_data[0]), +5.709 ns shift | R8 sign-off, 1060ea9 |
-| Top hold, func | met at every corner | slow +0.225, typical +0.138, fast +0.089 ns | R8 sign-off, 1060ea9 |
-| Top hold, shift | met at every corner | slow +0.225, typical +0.138, fast +0.089 ns | R8 sign-off, 1060ea9 |
-| Link output window | 1.0 to 6.0 ns after each edge | setup +0.017 slow, hold +0.218 fast | R8 sign-off, 1060ea9 |
-| Top hold buffers | at most 10% of cell area | 2.79%, every delay cell counted | R8, 1060ea9 |
-| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.009 ns; 0.699 ns at slow (0.491 typical, 0.384 fast) | R8, 1060ea9 |
-| ADC and link clock insertion | at most 3.5 ns | 2.214 and 2.949 ns at slow | R8, 1060ea9 |
-| ADC and link clock skew | at most 0.5 ns | 0.266 and 0.231 ns at slow | R8, 1060ea9 |
-| Top IR drop | at most 2.0% | 1.133% VDD, 0.670% VSS | R8 sign-off, 1060ea9 |
-| Top LVS | clean | clean (lane checked in its own run) | R8 sign-off, 1060ea9 |
-| Top DRC | clean | clean, density included | R8 sign-off, 1060ea9 |
-| Flat timing across both levels | met | setup +0.017 ns func slow; hold +0.225 slow, +0.138 typical, +0.089 fast in both modes | R8 and L2, 1060ea9 |
-| Antenna ratio, diode cells only (project check) | at most 220 | 206.1 (inside an input pad cell) | R8, 1060ea9 |
+| Top setup, slow, 5% OCV | met in func and shift | +0.043 ns func (link_frame), +5.715 ns shift | R9 sign-off, 236c0fb |
+| Top hold, func | met at every corner | slow +0.342, typical +0.193, fast +0.105 ns | R9 sign-off, 236c0fb |
+| Top hold, shift | met at every corner | slow +0.342, typical +0.193, fast +0.078 ns | R9 sign-off, 236c0fb |
+| Link output window | 1.0 to 6.0 ns after each edge | setup +0.043 slow, hold +0.261 fast | R9 sign-off, 236c0fb |
+| Top hold buffers | at most 10% of cell area | 2.48% of 452,500 um2, every delay cell counted | R9, 236c0fb |
+| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.061 ns; 0.715 ns at slow (0.521 typical, 0.426 fast) | R9, 236c0fb |
+| ADC and link clock insertion | at most 3.5 ns | 2.035 and 2.888 ns at slow | R9, 236c0fb |
+| ADC and link clock skew | at most 0.5 ns | 0.179 and 0.241 ns at slow | R9, 236c0fb |
+| Top IR drop | at most 2.0% | 1.136% VDD, 0.661% VSS | R9 sign-off, 236c0fb |
+| Top LVS | clean | clean (lane checked in its own run) | R9 sign-off, 236c0fb |
+| Top DRC | clean | clean, density included | R9 sign-off, 236c0fb |
+| Flat timing across both levels | met | setup +0.043 ns func slow; hold func +0.274 slow, +0.187 typical, +0.105 fast; shift fast +0.078 | R9 and L3, 236c0fb |
+| Antenna ratio, diode cells only (project check) | at most 200 (pad receiver gates 220) | no marker | R9, 236c0fb |
 
-Sign-off verdicts and figures: `runs/signoff.csv` (written by the recorded
-runs of L2 and R8).
+Sign-off verdicts and figures: `runs/signoff.csv` (recorded by the release
+build, L3 and R9).
 
 ## Layout of the repository
 
