@@ -213,12 +213,52 @@ Lane clock skew, SRAM lead       0.302, 0.189 ns             0.305, 0.190 ns
 
 The chip's hold at the fast corner in shift mode fell by 0.011 ns, on a
 path inside the DDR output cells, and stays met. CI passed on 236c0fb in
-14 minutes 28 seconds (``.ci/run`` with an empty HOME at 4 threads).
+14 minutes 28 seconds (``.ci/run`` with an empty HOME at 4 threads). The
+release run of the chip took 41 minutes and that of the lane 5.
 
 8. Hand-off
 ===========
 
-To be filled from make handoff.
+``make handoff HANDOFF_THREADS=4`` ran on the release build after both
+release runs, in 30 s. Every hand-off SDC read back without a warning in
+a plain ``sta`` session (``CHECK PASS handoff_sdc`` for both modes of both
+levels), the pad list holds 77 pads, and the hold reports give a worst
+slack of +0.112 ns (lane) and +0.078 ns (chip, shift mode at the fast
+corner). The following table is the manifest that it wrote, with the
+first 16 digits of each SHA-256.
+
+=========================================  ===========  ================
+File                                       Bytes        SHA-256
+=========================================  ===========  ================
+README.txt                                 4,892        a26365218735691d
+das_lane/das_lane.func.sdc                 53,228       b97c89c0d927287c
+das_lane/das_lane.gds                      20,236,004   7b61378762a0aa72
+das_lane/das_lane.hold.rpt                 1,017        b53512251e507b8b
+das_lane/das_lane.lef                      27,486       5a915633be677200
+das_lane/das_lane.shift.sdc                53,337       f00277299b56f74b
+das_lane/das_lane.v                        2,165,361    f5c52a0fb7b8f01f
+das_lane/das_lane_fast.lib                 82,793       5d20be87b3771872
+das_lane/das_lane_fast_1p32V_m40C.spef     17,198,952   71ac07c667ec47df
+das_lane/das_lane_slow.lib                 82,791       f67db49390dbe8d5
+das_lane/das_lane_slow_1p08V_125C.spef     17,198,952   1b62496fb4212db9
+das_lane/das_lane_typ.lib                  82,791       f56185d139ecc72e
+das_lane/das_lane_typ_1p20V_25C.spef       17,198,949   9c15d65127d3e347
+orbit_das/das_lane.v                       2,165,361    f5c52a0fb7b8f01f
+orbit_das/orbit_das.func.sdc               27,823       52e3f1b1eca18911
+orbit_das/orbit_das.gds                    282,349,486  a48ff72e54c7e976
+orbit_das/orbit_das.hold.rpt               1,057        66122d1490952bbf
+orbit_das/orbit_das.pads.txt               8,216        b475c725a2fd1069
+orbit_das/orbit_das.shift.sdc              15,690       169d829f558b40e8
+orbit_das/orbit_das.v                      2,963,318    e0ee44c8429e907b
+orbit_das/orbit_das_fast_1p32V_m40C.spef   23,030,123   36ad5a671e558696
+orbit_das/orbit_das_slow_1p08V_125C.spef   23,030,123   727e214c73e30d63
+orbit_das/orbit_das_typ_1p20V_25C.spef     23,030,120   40b7bb797f0c5835
+=========================================  ===========  ================
+
+The chip's SDC check accepts one unconstrained endpoint in ``func``, the
+``link_clk`` output that carries the forwarded clock, and in ``shift`` the
+registers fed only from the functional inputs that the shift constraints
+cut (E8 in specification 5.4).
 
 9. Not run or not checked
 =========================

@@ -123,6 +123,12 @@ make signoff            # every level to GDS, the whole sign-off, lane first, an
 make handoff            # hand-off views of a signed-off build into build/handoff
 ```
 
+Release 1.0 was built in a new checkout with an empty `build/` by `make
+signoff LANE_CORES=8 TOP_CORES=8 NUM_CORES=8 SIGNOFF_FLAGS=--record`,
+after which the recorded `runs/signoff.csv` was committed, both levels
+passed `signoff run signoff/NAME.toml --release`, and `make handoff`
+wrote the views (`runs/closure_r9.rst`, sections 7 and 8).
+
 Every generated file goes into `build/`, which is not committed. The
 lane and chip stages run at `LANE_CORES` and `TOP_CORES` threads, and
 `NUM_CORES` is exported to every tool that make starts. All three are 4
