@@ -212,8 +212,10 @@ Lane clock skew, SRAM lead       0.302, 0.189 ns             0.305, 0.190 ns
 ===============================  ==========================  ==========================
 
 The chip's hold at the fast corner in shift mode fell by 0.011 ns, on a
-path inside the DDR output cells, and stays met. CI passed on 236c0fb in
-14 minutes 28 seconds (``.ci/run`` with an empty HOME at 4 threads). The
+path inside the DDR output cells, and stays met. CI (``.ci/run`` with an empty HOME at 4
+threads) passed on 236c0fb in 14 minutes 28 seconds, on the release
+commit 9db25d3 in 17 minutes 13 seconds and on a89f1f2, which adds only
+documents and records, in 16 minutes 30 seconds. The
 release run of the chip took 41 minutes and that of the lane 5.
 
 8. Hand-off

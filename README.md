@@ -23,7 +23,7 @@ folder (commit 236c0fb, whose recorded figures 9db25d3 adds), the
 machine's `signoff` command gave SIGNOFF PASS for the lane `das_lane`
 (run L3) and the chip `orbit_das` (run R9), DRC and LVS included, and
 every project check passed. `signoff run --release` then passed at both
-levels on the same build. The figures below come from L3 and R9
+levels on the same build, and CI passed on 9db25d3. The figures below come from L3 and R9
 (`runs/closure_r9.rst`). The RTL is frozen at commit 82f6b80; the later
 changes are listed in the specification, section 12. The history of the
 runs is kept in `runs/README.rst`.
