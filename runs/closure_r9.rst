@@ -170,7 +170,9 @@ antenna check with no marker. The recorded figures went into
 9db25d3, ``signoff run --release`` then gave SIGNOFF PASS at both levels
 (``das_lane_signoff_l3.txt``, ``orbit_das_signoff_r9.txt``), and ``make
 handoff`` wrote the views (section 8). The lane's netlist and DEF equal
-those of X2, and so does the chip's DEF.
+those of X2, and so does the chip's DEF. The lock check had nothing to
+compare in the release checkout, whose excerpts leave that line out;
+``signoff lock`` passed in the working checkout at the same commit.
 
 The following table gives the stage times at 8 threads.
 
