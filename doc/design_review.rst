@@ -213,6 +213,58 @@ covers it. Bench runs are named as in the testbench description (lane bench
      - Samples discarded in reset are not counted; both drop counters are
        reset by rst_n only
      - ``orbit_das_tb`` reset_core (``DROPPED`` read after the reset)
+   * - 21
+     - A read-side soft reset clears the read pointer that the write side
+       still compares against (release 1.0)
+     - A core soft reset that lands while gate 15 of a pulse after a flush
+       is written, or a link soft reset while word 513 is written, makes the
+       open write side take the buffer for full: ``DROPPED`` rose from 0 to
+       1 and from 0 to 3 in release 1.0
+     - medium
+     - ECO 1: the read side keeps its published Gray pointer through its
+       soft reset until the write side has acknowledged, as the write side
+       already did
+     - ``orbit_das_eco1`` reset_core (42 rounds, every sample FIFO phase)
+       and reset_link (39 rounds around word 512 and at four other words),
+       which fail on release 1.0
+   * - 22
+     - The sample FIFO head register loads while the read side is closed
+     - During a core soft reset the held read pointer differs from the
+       cleared synchronized write pointer, so ``head`` loads entry 0 on
+       every core edge, also while the adc side may still write it
+     - low
+     - None. ``head_valid`` stays 0 until the read side opens, and every
+       reader of the head qualifies it with ``rd_valid``. Gating the load
+       with the open state would copy the cones of all 50 head registers
+       into the routed chip.
+     - Not covered: the bench sees only qualified outputs
+   * - 23
+     - Real drops can still follow a read-side reset
+     - A buffer within three entries of full when a core or link soft reset
+       is asserted fills before the write side closes, and those samples
+       are counted
+     - medium
+     - Specification, section 5.2, now states these as real drops, since
+       the buffer is full and the write side open. Counting only until the
+       flush request is synchronized would still leave two cycles.
+     - Not covered: no bench run fills a buffer at a reset
+   * - 24
+     - The elastic buffer read pointer is reset from the capture branch's
+       synchronizer and clocked on the link branch
+     - Release of ``adc_chip_rst_n`` at the link-side registers
+     - low
+     - None needed. Both branches are ``adc_clk``, so recovery and removal
+       are timed. The read side is closed for the whole release, so a
+       late release cannot change the pointer.
+     - ``orbit_das_eco1`` sign-off, recovery and removal in mode func
+   * - 25
+     - The elastic buffer can count a word one cycle after its write side
+       closes
+     - A word completed in the last open cycle is still valid in the first
+       closed cycle and is counted if the buffer is full then
+     - low
+     - None. It is counted only against a buffer that is really full.
+     - Not covered
 
 2. Changes to the plan
 ======================
@@ -227,3 +279,9 @@ iterations per cycle in one, because two chained 26-bit iterations did not
 fit the core period at the slow corner; the results are the same. These changes were reviewed
 against the requirements in the same way as the plan, which gave findings
 17 to 20.
+
+ECO 1 (specification, section 5.2) was reviewed from the proposed RTL
+change and section 5.2 alone, with each reset worked through alone and
+together, during a flush, asserted again before a flush ended, and at every
+write-pointer phase around the one that reads a cleared pointer as full.
+That gave findings 22 to 25. Finding 21 is the fault that ECO 1 mends.

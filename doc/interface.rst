@@ -199,7 +199,9 @@ in the core domain (specification, section 4.4), so every gate of that pulse
 starts from its own sample. A
 soft-reset bit holds its domain in reset while it is 1. ``DROPPED`` is
 the sum of the drop counts of ``sample_fifo`` and ``elastic_buffer`` and is
-cleared by ``rst_n`` only.
+cleared by ``rst_n`` only. It counts a sample or phase only when the buffer
+is full and its write side is open, so a soft reset of any domain adds no
+count of its own (specification, section 5.2).
 
 7. Requests that meet
 =====================

@@ -412,6 +412,15 @@ pointers through a request and acknowledge, and both sides stay closed until
 both are out of reset. The side in reset keeps the Gray pointer that the
 other side synchronizes until the other side has acknowledged, so the other
 side never reads or writes against a pointer that a reset has cleared.
+A drop is counted only for a sample or word that an open write side offers
+while the buffer holds all the entries it can (16 samples in
+``sample_fifo``, 512 words in ``elastic_buffer``). A reset of either side,
+alone or together with the other, therefore counts no drop of its own. Note
+that a read side stops reading when its reset is asserted, while the write
+side stays open until it has synchronized the flush request (three write
+clock edges in the RTL, four in silicon). A buffer that is within that many
+entries of full at the assertion can fill in those cycles, and the samples or
+words then lost are real drops and are counted.
 Traffic then restarts at the next pulse start. The adc and link sides
 reload their configuration when they leave reset.
 
