@@ -33,6 +33,7 @@ bench:
 -include flow/das_lane/rules.mk
 -include flow/orbit_das/rules.mk
 -include scripts/rules.mk
+-include eco/rules.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -56,17 +57,22 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_VIEWS   := $(addprefix $(BUILD)/das_lane/views/,das_lane.lef das_lane_slow.lib das_lane_typ.lib das_lane_fast.lib)
 
+# The chip's views come from the database of its latest ECO, whose build
+# and sign-off folders carry the ECO's name.
+HANDOFF_CHIP_RUN ?= orbit_das_eco1
+handoff_run = $(if $(filter orbit_das,$(1)),$(HANDOFF_CHIP_RUN),$(1))
+
 # LEVEL:FILE, each file no older than the level's 6_final.odb
-HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),\
-                   $(addprefix $(level):$(BUILD)/$(level)/,6_final.gds 6_final.v reports/6_final.hold_cells.rpt) \
-                   $(level):$(BUILD)/signoff/$(level)/report.json \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(level):$(BUILD)/signoff/$(level)/parasitics/$(corner).spef)) \
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach run,$(call handoff_run,$(level)),\
+                   $(addprefix $(run):$(BUILD)/$(run)/,6_final.gds 6_final.v reports/6_final.hold_cells.rpt) \
+                   $(run):$(BUILD)/signoff/$(run)/report.json \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(run):$(BUILD)/signoff/$(run)/parasitics/$(corner).spef))) \
                  $(addprefix das_lane:,$(HANDOFF_VIEWS))
 
 # The SDC of each mode is written from the final database with the sign-off
 # parasitics, then read back in plain sta with only the kit Liberty and the
 # final netlist.
-HANDOFF_ENV = LANE_BUILD=$(ROOT)/$(BUILD)/das_lane TOP_BUILD=$(ROOT)/$(BUILD)/orbit_das \
+HANDOFF_ENV = LANE_BUILD=$(ROOT)/$(BUILD)/das_lane TOP_BUILD=$(ROOT)/$(BUILD)/$(HANDOFF_CHIP_RUN) \
               LANE_LEF=$(ROOT)/$(BUILD)/das_lane/views/das_lane.lef \
               LANE_LIB=$(ROOT)/$(BUILD)/das_lane/views/das_lane_slow.lib LANE_TYP_LIB= LANE_FAST_LIB=
 
@@ -83,17 +89,19 @@ handoff:
 	cp $(BUILD)/das_lane/6_final.gds $(HANDOFF_PART)/das_lane/das_lane.gds
 	cp $(BUILD)/das_lane/6_final.v $(HANDOFF_PART)/das_lane/das_lane.v
 	cp $(HANDOFF_VIEWS) $(HANDOFF_PART)/das_lane/
-	cp $(BUILD)/orbit_das/6_final.gds $(HANDOFF_PART)/orbit_das/orbit_das.gds
-	cp $(BUILD)/orbit_das/6_final.v $(HANDOFF_PART)/orbit_das/orbit_das.v
+	cp $(BUILD)/$(HANDOFF_CHIP_RUN)/6_final.gds $(HANDOFF_PART)/orbit_das/orbit_das.gds
+	cp $(BUILD)/$(HANDOFF_CHIP_RUN)/6_final.v $(HANDOFF_PART)/orbit_das/orbit_das.v
 	cp $(BUILD)/das_lane/6_final.v $(HANDOFF_PART)/orbit_das/das_lane.v
 	for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF_PART)/$$level/$${level}_$$corner.spef || exit 1; \
+	    run=$$level; [ $$level = orbit_das ] && run=$(HANDOFF_CHIP_RUN); \
+	    cp $(BUILD)/signoff/$$run/parasitics/$$corner.spef $(HANDOFF_PART)/$$level/$${level}_$$corner.spef || exit 1; \
 	done; done
 
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+	    run=$$level; [ $$level = orbit_das ] && run=$(HANDOFF_CHIP_RUN); \
 	    env $(HANDOFF_ENV) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \
-	        HANDOFF_DB=$(ROOT)/$(BUILD)/$$level/6_final.odb \
-	        HANDOFF_SPEF=$(ROOT)/$(BUILD)/signoff/$$level/parasitics/slow_1p08V_125C.spef \
+	        HANDOFF_DB=$(ROOT)/$(BUILD)/$$run/6_final.odb \
+	        HANDOFF_SPEF=$(ROOT)/$(BUILD)/signoff/$$run/parasitics/slow_1p08V_125C.spef \
 	        HANDOFF_SDC=$(ROOT)/$(HANDOFF_PART)/$$level/$$level.$$mode.sdc \
 	        openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
 	        -log $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log scripts/handoff_sdc.tcl || exit 1; \
@@ -108,9 +116,10 @@ handoff:
 	done; done; exit $$status
 
 	for level in $(HANDOFF_LEVELS); do \
-	    python3 scripts/handoff_hold.py $$level $(HANDOFF_PART)/$$level/$$level.hold.rpt --build $(BUILD) || exit 1; \
+	    run=$$level; [ $$level = orbit_das ] && run=$(HANDOFF_CHIP_RUN); \
+	    python3 scripts/handoff_hold.py $$level $(HANDOFF_PART)/$$level/$$level.hold.rpt --build $(BUILD) --run $$run || exit 1; \
 	done
-	env PAD_LIST_DB=$(BUILD)/orbit_das/6_final.odb PAD_LIST=$(HANDOFF_PART)/orbit_das/orbit_das.pads.txt \
+	env PAD_LIST_DB=$(BUILD)/$(HANDOFF_CHIP_RUN)/6_final.odb PAD_LIST=$(HANDOFF_PART)/orbit_das/orbit_das.pads.txt \
 	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
 	    -log $(HANDOFF_LOGS)/pad_list.log scripts/pad_list.tcl
 
@@ -131,7 +140,7 @@ signoff-lane: lane-route lane-views
 signoff-top: signoff-lane top-gds
 	signoff run signoff/orbit_das.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top
+signoff: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top eco1-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -22,6 +22,9 @@ case $level in
     *)    echo "usage: four_state.sh lane|top [extra.sv ...]"; exit 2 ;;
 esac
 
+# A patched copy of the chip is named by its own design file
+design=${FOUR_STATE_DESIGN:-$design}
+
 # ---------------------------------------------------------------------------
 # Sources
 # ---------------------------------------------------------------------------

@@ -35,11 +35,13 @@ def main():
     parser.add_argument("level")
     parser.add_argument("output")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--run", help="build and sign-off folder, if not the level's name")
     args = parser.parse_args()
+    run = args.run or args.level
 
-    database = f"{args.build}/{args.level}/6_final.odb"
-    cells = f"{args.build}/{args.level}/reports/6_final.hold_cells.rpt"
-    signoff = f"{args.build}/signoff/{args.level}/report.json"
+    database = f"{args.build}/{run}/6_final.odb"
+    cells = f"{args.build}/{run}/reports/6_final.hold_cells.rpt"
+    signoff = f"{args.build}/signoff/{run}/report.json"
     for path in (database, cells, signoff):
         if not os.path.isfile(path):
             stop(f"{path} does not exist")
