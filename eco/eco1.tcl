@@ -4,7 +4,7 @@
 
 source $::env(ROOT)/flow/orbit_das/stage.tcl
 
-open_top $::env(ECO_START_DB) slow
+open_top $::env(ECO_START_DB) {slow typ fast}
 set block [ord::get_db_block]
 source $build/objects/cones.tcl
 
@@ -437,10 +437,25 @@ close $handle
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# Each new cell moves to the middle of its pins, twice over, and is then
-# legalized with every other cell locked.
+# Each new cone cell moves to the middle of its pins, twice over, and is
+# then legalized with every other cell locked. A new register stays beside
+# the register of its bus, on whose clock leaf it hangs. On a net that the
+# patch did not make, only the driver counts: a leaf or reset net can reach
+# across the die (trial run X3 drew a new register 1.6 mm from its clock
+# leaf by all the pins of its reset net).
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master state beside connections
+  if {$state eq "new"} {
+    lappend new_registers [db_name $name]
+  }
+}
+set cone_nets [dict values $new_nets]
 for {set round 0} {$round < 2} {incr round} {
   foreach inst $new_insts {
+    if {[$inst getName] in $new_registers} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach pin [$inst getITerms] {
@@ -451,6 +466,9 @@ for {set round 0} {$round < 2} {incr round} {
       foreach other [$net getITerms] {
         set name [[$other getInst] getName]
         if {[$other getInst] eq $inst} {
+          continue
+        }
+        if {$net ni $cone_nets && ![$other isOutputSignal]} {
           continue
         }
         if {[dict exists $location $name]} {
@@ -496,6 +514,85 @@ foreach inst $new_insts {
   set moved [expr {max($moved, abs($nx - $x) + abs($ny - $y))}]
 }
 utl::report "largest legalization move [format %.1f [expr {$moved / 1000.0}]] um"
+
+# ---------------------------------------------------------------------------
+# Electrical repair of the changed nets
+# ---------------------------------------------------------------------------
+# The copied cones carry synthesis's fanouts, and a leaf or reset net can
+# now run across the die. Every other net is held, so repair buffers only
+# the nets that the patch made or loaded. Only buffers may be used, so that
+# no released gate is resized, and the released buffers that drive those
+# nets are held. Other instances are not held, since a buffer goes in ahead
+# of a load only where the load is free (RSZ-3006 on the SRAMs' read
+# enables and on released registers otherwise). The stage stops if a
+# released cell changed its master all the same.
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $old_cells [$inst getName]]} {
+    continue
+  }
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [dict exists $touched_names [$net getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set_dont_use [get_lib_cells */*]
+unset_dont_use [get_lib_cells */sg13g2_buf_*]
+
+read_top_sdc
+estimate_parasitics -placement
+with_scan_free {
+  unset_case_analysis [get_ports $scan_mode_port]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports $scan_mode_port]
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+unset_dont_use [get_lib_cells */*]
+set_dont_use $dont_use
+
+set repair_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name]} {
+    if {[[$inst getMaster] getName] ne [dict get $old_masters $name]} {
+      utl::error FLW 98 "ECO: repair resized the released cell $name"
+    }
+  } elseif {$inst ni $new_insts} {
+    lappend repair_insts $inst
+  }
+}
+utl::report "ECO repair buffers [llength $repair_insts]"
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} {
+    $inst setPlacementStatus [dict get $old_cells [$inst getName]]
+  }
+}
+check_placement -verbose
+set new_insts [concat $new_insts $repair_insts]
 
 # ---------------------------------------------------------------------------
 # Routing

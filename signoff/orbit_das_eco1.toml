@@ -50,10 +50,11 @@ reason = "ECO 1 splits the read pointer's top bit of each buffer from its Gray b
 # ---------------------------------------------------------------------------
 # Size of the change
 # ---------------------------------------------------------------------------
-# Set from the synthesized patch (eco/cones.py): 503 cone cells and 2 new
-# registers, with the flow's hold-buffer share of 10% on top; the 552 cells
-# of the released cones that the new ones replace; no start cell moved but
-# the split register's name; three nets for each added cell.
+# Set from the synthesized patch (eco/cones.py) before the ECO stage ran,
+# and not raised since: 503 cone cells and 2 new registers, with 10% on top
+# for the buffers that the stage adds (repair and hold buffers share it);
+# the 552 cells of the released cones that the new ones replace; no start
+# cell moved but the split register's name; three nets for each added cell.
 [[goal]]
 figure = "cells_added"
 max    = 555
@@ -76,5 +77,6 @@ max    = 1515
 # The patched copy with its RTL half taken out again is the released RTL
 # under the new testbench cases, which must fail.
 [[fault]]
+name  = "eco1_rtl_reverted"
 build = "sh -c 'patch -R -p1 --batch -d build/orbit_das_eco1/src < eco/rtl.patch'"
 fails = "bench"
