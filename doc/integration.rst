@@ -131,6 +131,30 @@ first SPI access and the first pulse that reach the link whole after
 ``rst_n`` or after each soft reset are given in the table of the
 specification, section 5.2, counted in clock edges from the release.
 
+``DROPPED`` across a soft reset changed in release 1.1 (ECO 1):
+
+- Release 1.0: a core soft reset cleared the read pointer that
+  ``sample_fifo`` publishes to its write side at once, and a link soft
+  reset did the same in ``elastic_buffer``. The write side stays open for
+  the cycles before it sees the flush request, and at some write-pointer
+  phases it compared against the cleared pointer, took the buffer for full
+  and counted drops that never happened. The chip bench saw ``DROPPED``
+  rise by 1 across a core soft reset at write phase 15 of
+  ``sample_fifo``, and by 3 across a link soft reset near word 513 of
+  ``elastic_buffer``. A host that read ``DROPPED`` after a soft reset could
+  report lost data where none was lost.
+- Release 1.1: the read side keeps its published pointer until the write
+  side has acknowledged the flush, as the write side already did. A soft
+  reset of any domain, alone or together with another, adds no count of
+  its own. A drop that does happen in the cycles before the write side
+  closes is real and is counted: a buffer within three entries of full when
+  the read side's reset is asserted can fill in those cycles
+  (specification, section 5.2).
+- Nothing else changed at the pins, in the registers or in the restart
+  figures. A host that read ``DROPPED`` before and after each soft reset
+  and discarded the difference, to work around release 1.0, should stop
+  doing so: it would also discard the real drops of the bullet above.
+
 4. Interfaces at the pins
 =========================
 

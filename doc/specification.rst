@@ -795,11 +795,23 @@ ac35fb1  link pins launched by a register pair  the same miss: with drivers alon
 ebf91a1  both FIFOs' write sides keep their     failing restart tests: a core soft reset sent a
          published Gray pointers until the      stale link word, and an adc soft reset cut a
          flush is acknowledged                  pulse (section 5.2)
+941d6eb  ECO 1: both FIFOs' read sides keep     design review finding 21 and the failing restart
+         their published Gray pointers          cases of the chip bench on release 1.0: a core or
+         through a read-side soft reset, until  link soft reset let the write side count a drop
+         the flush is acknowledged              that never happened (section 5.2)
 =======  =====================================  ====================================================
 
 None of the changes touches the lane. Release 1.0 is commit 9db25d3, which
 the release build of commit 236c0fb signed off (runs L3 and R9); 9db25d3
 adds only the figures that build recorded.
+
+ECO 1 is not an edit of ``rtl/``, which stays as released. It is a patch
+on the released sources (``eco/rtl.patch``, with its bench cases in
+``eco/bench.patch``), applied to a copy in the build folder, synthesized
+with the released settings, and placed into the routed chip database of
+release 1.0 by a scripted stage that copies only the changed registers'
+input cones. ``make signoff`` builds release 1.0 and then the ECO, and
+signs off both.
 
 The lane outline is fixed at freeze from the standard-cell area at
 placement, so that the cells fill 52% of the rows that remain after the

@@ -21,7 +21,7 @@ define eco_openroad
 	@cat $(ECO_BUILD)/logs/$(4).time
 endef
 
-.PHONY: eco1-src eco1-synth eco1-cones eco1-route eco1-gds eco1-bench signoff-eco1 eco1-checks
+.PHONY: eco1-src eco1-synth eco1-cones eco1-route eco1-gds eco1-image eco1-bench signoff-eco1 eco1-checks
 
 eco1-src:    $(ECO_SRC)/applied
 eco1-synth:  $(ECO_BUILD)/1_synth.v
@@ -101,6 +101,11 @@ $(ECO_BUILD)/objects/reroute.done: $(ECO_BUILD)/objects/eco.done $(TOP_FLOW)/rer
 
 $(ECO_BUILD)/reports/final.png: $(ECO_BUILD)/objects/reroute.done $(TOP_FLOW)/image.tcl
 	$(call eco_openroad,$(TOP_FLOW)/image.tcl,-gui,TOP_IMAGE_DB=6_final.odb TOP_IMAGE=final.png,image_final)
+
+# The ECO's own cells, highlighted on the routed chip
+eco1-image: $(ECO_BUILD)/reports/eco_cells.png
+$(ECO_BUILD)/reports/eco_cells.png: $(ECO_BUILD)/objects/reroute.done eco/image.tcl
+	$(call eco_openroad,eco/image.tcl,-gui,,image_eco)
 
 # ---------------------------------------------------------------------------
 # GDS, seal ring and fill, as for the released chip

@@ -111,6 +111,11 @@ L3     das_lane    routed      +0.517    0         +0.112 fast   0         0    
 R9     orbit_das   routed      +0.043    0         +0.078 fast   0         0      452,500   release build: DEF equal to X2;
                                                                                             SIGNOFF PASS, and with --release;
                                                                                             hold cells 2.48%; core skew 0.715
+X3     orbit_das   ECO         +0.027    0         +0.098 fast   --        0      --        ECO 1 on a copy of the R9 build:
+                                                                                            505 cells added; electrical and
+                                                                                            clock slew misses (eco1_e1.rst)
+X4     orbit_das   ECO         +0.034    0         +0.098 fast   --        0      456,543   ECO 1 with repair: 551 cells added;
+                                                                                            every check passed but record
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Runs of record and rebuilds
@@ -165,6 +170,9 @@ C5     ae9f3d3  4        2 h 12 min    every netlist, DEF, routed database and f
 C6     79fcbd8  8        2 h           on a replaced machine; every recorded figure
                                        equal to L2's and R8's; ``.ci/run`` passed there
                                        too
+C7     453b822  8        2 h 31 min    after release 1.0; every figure equal to L3's and
+                                       R9's; the sign-off's DRC ran 862 rules against 590
+                                       at R9, clean both times
 =====  =======  =======  ============  ===================================================
 
 C1 routed differently from R6 because the clock stage ordered two steps by
