@@ -12,16 +12,31 @@ Orbit-DAS is a full chip in IHP SG13G2 with its own pad ring. The die is
 given in the Orbit-DAS interface, and the design in the Orbit-DAS
 specification. Every figure below names the run that made it.
 
+Release 1.1 is release 1.0 with ECO 1, a functional change of the routed
+chip that stops a read-side soft reset from counting drops (section 3).
+Its build, of commit c809279, holds the lane run L4, the chip of release
+1.0 rebuilt (R10) and the chip with ECO 1 (E1); L4 and R10 equal L3 and
+R9. The pins, pads, registers, lane and floorplan are those of release
+1.0. Figures named E1 were read from the sign-off of E1. The pin tables
+of sections 4.1, 4.3, 4.4 and 5 give run R9 and were not read again on
+E1. The ECO changed no pad or port, but it replaced logic that SPI writes
+reach (the cones of nine ``u_reg_file.gate_count`` registers) and routed
+some clock trunk nets again, so those margins are not shown to be equal
+in E1; the sign-off of E1 met every one of them.
+
 Release 1.0 is commit 9db25d3. It was built and signed off as commit
 236c0fb, and 9db25d3 adds only the sign-off figures that this build
 recorded. The release build holds the lane run L3 and the chip run R9.
-The chip timing figures were read from run X2, whose chip layout is equal
-to R9's and whose lane is equal to L3, so they are the figures of R9.
+The chip timing figures of R9 were read from run X2, whose chip layout is
+equal to R9's and whose lane is equal to L3, so they are the figures of
+R9.
 
 1. Deliverables
 ===============
 
 ``make handoff`` collects the views of both levels in ``build/handoff``.
+The chip's views come from the database of ECO 1 (run E1), under the
+names ``orbit_das.*``, and the lane's are those of release 1.0.
 It runs after ``make signoff`` on a build whose sign-off passed, checks
 that every input is no older than its level's ``6_final.odb``, and
 assembles the folder under another name, so that a failed run leaves no
@@ -76,8 +91,9 @@ IOVSS      ``sg13g2_IOPadIOVss``     0 V        4       S27, W26, N13, E2
 =========  ========================  =========  ======  ==========================
 
 The core grid is timed from 1.08 to 1.32 V and the pads from 3.0 to 3.6 V
-(section 6). The static IR drop of R9 is 1.136% (13.6 mV) on VDD and
-0.661% (7.94 mV) on VSS with ideal supplies at the four pads of each net. IOVDD and IOVSS were not
+(section 6). The static IR drop of E1 is 1.137% (13.6 mV) on VDD and
+0.662% (7.95 mV) on VSS with ideal supplies at the four pads of each net
+(R9: 1.136% and 0.661%). IOVDD and IOVSS were not
 analysed.
 
 Each output is timed into an 8 pF board load. The 20 output pads are
@@ -182,15 +198,16 @@ Each link pin changes 1.0 to 6.0 ns after the ``link_clk`` edge that opens
 its half, and the receiver captures on the opposite edge (interface,
 section 4). The budget of this window is given in the specification,
 section 9.1. The following table gives the worst margins of
-``link_data[*]`` and ``link_frame`` in the sign-off timing of run R9.
+``link_data[*]`` and ``link_frame`` in the sign-off timing of runs E1
+(release 1.1) and R9 (release 1.0).
 
-========  ==========  ==========
-Corner    Setup (ns)  Hold (ns)
-========  ==========  ==========
-slow      +0.043      +2.413
-typical   +1.915      +1.090
-fast      +2.946      +0.261
-========  ==========  ==========
+========  ==============  ==============  ==============  ==============
+Corner    Setup E1 (ns)   Hold E1 (ns)    Setup R9 (ns)   Hold R9 (ns)
+========  ==============  ==============  ==============  ==============
+slow      +0.034          +2.413          +0.043          +2.413
+typical   +1.910          +1.090          +1.915          +1.090
+fast      +2.943          +0.261          +2.946          +0.261
+========  ==============  ==============  ==============  ==============
 
 The setup margin at the slow corner is the smallest of the chip
 (section 7).
@@ -316,14 +333,16 @@ The kit gives the SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist`` at the top,
 The fast corner therefore times them with the -55 C model against the
 cells' -40 C, and the fast hold figures at SRAM pins rest on that model.
 
-The following figures rest on estimates, as the sign-off of R9 notes:
+The following figures rest on estimates, as the sign-offs of R9 and E1
+note:
 
 - Parasitics come from the kit's nominal OpenRCX rules, with the slow and
   fast corners scaled to 1.12 and 0.88 of the capacitance.
 - The chip is timed with the lane's Liberty views. ``make
   check-flat-timing`` times both levels flat at three corners in both
-  modes and passed on R9 and L3.
-- Power (124.46 mW in R9) uses activity from a run without cell delays,
+  modes and passed on R9 and L3, and on E1 and L4.
+- Power (124.58 mW in E1, 124.46 mW in R9) uses activity from a run
+  without cell delays,
   so glitch power is left out, and counts each lane with its own run.
 - IR drop is static with ideal supplies and leaves out the pads' own
   current.
@@ -341,28 +360,35 @@ its figure and run.
 ======================================  ==============================  =====  ==========================================
 Item                                    Figure                          Run    Note
 ======================================  ==============================  =====  ==========================================
-Link output setup, slow                 +0.043 ns (``link_frame``)      R9     smallest margin of the chip, the nine
-                                                                               chains still differ by 0.145 ns at slow
+Link output setup, slow                 +0.034 ns (``link_frame``)      E1     smallest margin of the chip, 0.009 ns
+                                                                               less than in R9; the nine chains still
+                                                                               differ by 0.145 ns at slow in R9
                                                                                (specification, section 9.1)
-Link output hold, fast                  +0.261 ns (``link_data[5]``)    R9     smallest link hold margin
-Chip hold, fast                         +0.078 ns shift, +0.105 ns      R9     ``u_sample_fifo`` registers
+Link output hold, fast                  +0.261 ns (``link_data[5]``)    E1     smallest link hold margin
+Chip hold, fast                         +0.098 ns shift, +0.105 ns      E1     ``u_sample_fifo`` registers
                                         func
-Read-side soft reset                    not fixed, not tested           --     the writer of ``sample_fifo`` or
-                                                                               ``elastic_buffer`` can see a full buffer
-                                                                               for one cycle and count a spurious drop
-Antenna on pins without gate area       not checked                     R9     sign-off skips the inputs of
+Read-side soft reset                    fixed in release 1.1            E1     release 1.0 counted drops that never
+                                                                               happened (section 3)
+Real drops at a read-side reset         counted                         --     a buffer within three entries of full
+                                                                               at the reset can fill before the write
+                                                                               side closes; no test fills one
+ECO 1 registers off the scan chains     2 flops                         E1     ``u_elastic_buffer.rd_gray[9]`` and
+                                                                               ``u_sample_fifo.rd_ptr[4]`` are not
+                                                                               scanned
+Antenna on pins without gate area       not checked                     E1     sign-off skips the inputs of
                                                                                ``bondpad_70x70`` and
                                                                                ``sg13g2_IOPadOut16mA``
-Output pad load                         8 pF against a 2.1 pF limit     R9     held to the pad's delay tables, slew
+Output pad load                         8 pF against a 2.1 pF limit     E1     held to the pad's delay tables, slew
                                         at slow                                not judged
-Equivalence                             3 of 12,943 points              R9     ``u_elastic_buffer`` points rest on
+Equivalence                             3 of 12,943 points              E1     ``u_elastic_buffer`` points rest on
                                                                                20,000 random cycles
 ``scan_out[*]`` sampling                only while ``scan_en`` is high  --     no test checks that a tester keeps to it,
                                                                                three timing exceptions rest on it
                                                                                (specification, section 5.4)
-Parasitics, power, IR drop              estimates                       R9     section 6
+Parasitics, power, IR drop              estimates                       E1     section 6
 ======================================  ==============================  =====  ==========================================
 
 The strict antenna check holds every marker to the deck's 200 and finds
-none on the chip layout of run X2, which is equal to R9's, so the
-exception for the receiver gates of ``sg13g2_IOPadIn`` is not needed.
+none on the chip layout of run X2, which is equal to R9's, nor on that
+of E1, so the exception for the receiver gates of ``sg13g2_IOPadIn`` is
+not needed.

@@ -116,6 +116,14 @@ X3     orbit_das   ECO         +0.027    0         +0.098 fast   --        0    
                                                                                             clock slew misses (eco1_e1.rst)
 X4     orbit_das   ECO         +0.034    0         +0.098 fast   --        0      456,543   ECO 1 with repair: 551 cells added;
                                                                                             every check passed but record
+L4     das_lane    routed      +0.517    0         +0.112 fast   0         0      278,886   release 1.1 build, make signoff of
+                                                                                            c809279: figures equal to L3;
+                                                                                            SIGNOFF PASS
+R10    orbit_das   routed      +0.043    0         +0.078 fast   0         0      452,500   same build, release 1.0 chip: DEF
+                                                                                            equal to R9's; SIGNOFF PASS
+E1     orbit_das   ECO         +0.034    0         +0.098 fast   --        0      456,543   same build, ECO 1: DEF equal to
+                                                                                            X4's; SIGNOFF PASS
+                                                                                            (eco1_e1.rst)
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Runs of record and rebuilds
@@ -148,6 +156,9 @@ at R8. The items that each run closed are the following:
   +0.017 ns, the smallest margin of the chip.
 - The release build of commit 236c0fb (L3 and R9, ``closure_r9.rst``)
   replaces L2 and R8 as the runs of record for release 1.0.
+- The release build of commit c809279 (L4, R10 and E1, ``eco1_e1.rst``)
+  is the build of record for release 1.1. L4 and R10 equal L3 and R9, and
+  E1 is the chip with ECO 1, whose figures the README gives.
 
 The following table gives the rebuilds that showed the runs of record to
 repeat. Each is ``make signoff`` in a checkout with an empty build folder
@@ -189,4 +200,6 @@ count was run.
 Each run that decided something has a short record in this folder, named
 after its level and stage. The pictures ``das_lane_place.png`` and
 ``orbit_das_place.png`` show runs P1 and T1, and ``das_lane_final.png`` and
-``orbit_das_final.png`` runs L2 and R8.
+``orbit_das_final.png`` runs L2 and R8. ``orbit_das_eco1_final.png`` shows
+run E1, and ``orbit_das_eco1_cells.png`` the same layout with the cells of
+ECO 1 highlighted (``make eco1-image``, drawn on the E1 build).

@@ -30,3 +30,20 @@ orbit_das,setup_slack_ns,0.042592
 orbit_das,synth_cells,13115
 orbit_das,timed_endpoints,17421
 orbit_das,wire_length_um,1.4453e+06
+orbit_das_eco1,bench_dropped_samples,0
+orbit_das_eco1,bench_gates_per_pulse,4096
+orbit_das_eco1,bench_pulse_rate_hz,12001
+orbit_das_eco1,cell_area_um2,456543
+orbit_das_eco1,core_area_um2,7.69771e+06
+orbit_das_eco1,die_area_um2,1.23443e+07
+orbit_das_eco1,excepted_endpoints,800
+orbit_das_eco1,exceptions,20
+orbit_das_eco1,hold_slack_ns,0.09779
+orbit_das_eco1,max_delays_ns,8
+orbit_das_eco1,multicycles,3
+orbit_das_eco1,period_ns,8.695
+orbit_das_eco1,power_mw,124.577
+orbit_das_eco1,setup_slack_ns,0.033683
+orbit_das_eco1,synth_cells,13166
+orbit_das_eco1,timed_endpoints,17427
+orbit_das_eco1,wire_length_um,1.49737e+06

@@ -9,7 +9,7 @@ polarization and unwrap its phase. The chip top (`orbit_das`) merges the
 lanes back into gate order and sends the differential phase across a
 programmable gauge on a DDR link, one 16-bit word per gate.
 
-<img src="runs/orbit_das_final.png" width="260" alt="orbit_das routed, run R9">
+<img src="runs/orbit_das_eco1_cells.png" width="260" alt="orbit_das with ECO 1, run E1, the ECO's cells highlighted">
 
 The design is specified in `doc/specification.rst` and its ports and
 registers in `doc/interface.rst`. The plan review is in
@@ -17,35 +17,42 @@ registers in `doc/interface.rst`. The plan review is in
 
 ## Status
 
-Release 1.0 is commit 9db25d3. Both levels are **signed off**: in one
-`make signoff` of that design from a new checkout with an empty build
-folder (commit 236c0fb, whose recorded figures 9db25d3 adds), the
-machine's `signoff` command gave SIGNOFF PASS for the lane `das_lane`
-(run L3) and the chip `orbit_das` (run R9), DRC and LVS included, and
-every project check passed. `signoff run --release` then passed at both
-levels on the same build, and CI passed on 9db25d3. The figures below come from L3 and R9
-(`runs/closure_r9.rst`). The RTL is frozen at commit 82f6b80; the later
-changes are listed in the specification, section 12. The history of the
-runs is kept in `runs/README.rst`.
+Release 1.1 is release 1.0 (commit 9db25d3) with ECO 1, which stops a
+read-side soft reset from counting drops that never happened (design
+review, finding 21). The released RTL stays as it is; ECO 1 is a patch on
+the released sources in `eco/`, put into the routed chip of release 1.0
+by a scripted stage (`runs/eco1_e1.rst`). In one `make signoff` of commit
+c809279 from a new checkout with an empty build folder, the machine's
+`signoff` command gave SIGNOFF PASS for the lane `das_lane` (run L4),
+for the released chip `orbit_das` (run R10, whose layout equals R9's) and
+for the chip with ECO 1, `orbit_das_eco1` (run E1), DRC and LVS
+included, and every project check passed on the released chip and on the
+ECO build. The figures that the build recorded are in `runs/signoff.csv`. The figures below come from L4 and E1. The runs
+are kept in `runs/README.rst`.
 
-Closed: every target in the table below. The closure round before the
-release added antenna figures to the lane abstract and diodes on the
-lane's SRAM input nets, so that the project's strict antenna check holds
-every net to the kit's 200 (none reaches it in R9); a proof of the
-functional multicycle paths (`make check-scan-enable`); exact restart
-figures after each reset, with an RTL fault in the FIFO flush found and
-mended; one placement pattern for the link delay chains; and a check of
-the chip floorplan in CI.
+Closed: every target in the table below, and the read-side drop count of
+release 1.0. ECO 1 added 551 cells (505 copied from the patched
+synthesis, 41 repair and 5 hold buffers), removed 164 released cells and
+moved none, and rerouted 1,115 nets, within the goals set from the
+synthesized patch before the stage ran. The one move that sign-off counts
+is the name `u_elastic_buffer.rd_gray[9]`, which now belongs to a new
+register beside the released one.
 
 Open or thin:
 
-- The link output window is the chip's smallest setup margin: +0.043 ns
-  at the slow corner (`link_frame`), with +0.261 ns of hold at the fast
-  corner. The chains of the nine pins still differ by 0.145 ns at the
-  slow corner after routing (specification, section 9.1).
-- A read-side soft reset can let the writer of `sample_fifo` or
-  `elastic_buffer` see a full buffer for one cycle and count a spurious
-  drop. This is neither fixed nor tested.
+- The link output window is the chip's smallest setup margin: +0.034 ns
+  at the slow corner (`link_frame`), 0.009 ns less than in release 1.0.
+  The ECO stage routes again the clock trunk nets whose routes pass near
+  its new cells, as the chip's hold stage does, and the link clock's root
+  net and two of its trunk nets were among them. Hold at the link is
+  +0.261 ns at the fast corner. The chains of the nine pins still differ
+  by 0.145 ns at the slow corner (specification, section 9.1).
+- The two registers that ECO 1 adds are not on the scan chains, which
+  keep the 9,810 flops of release 1.0.
+- Review findings 22 (the `sample_fifo` head register loads while its
+  read side is closed), 23 (real drops in the cycles before a write side
+  closes, now specified) and 25 (an `elastic_buffer` word counted one
+  cycle after its write side closes) have no test.
 - No test checks that a tester keeps to the scan protocol (`scan_out` is
   defined only while `scan_en` is high), on which three timing exceptions
   rest (specification, section 5.4).
@@ -58,39 +65,41 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, R9 sign-off, 236c0fb |
-| Gates per pulse | 4,096 | 4,096 | chip bench workload, R9 sign-off, 236c0fb |
-| Dropped samples | 0 | 0 | chip bench workload, R9 sign-off, 236c0fb |
-| RTL coverage, lines and branches | at least 90% | 98.99% lines, 97.64% branches | R9 sign-off, 236c0fb |
-| Lane latency | at most 40 cycles | 34 | L3 sign-off, 236c0fb |
-| Lane gate interval | at most 8 cycles | 8 | L3 sign-off, 236c0fb |
+| Throughput, pulse rate | 12 kHz | 12,001 Hz | chip bench workload, E1 sign-off, c809279 |
+| Gates per pulse | 4,096 | 4,096 | chip bench workload, E1 sign-off, c809279 |
+| Dropped samples | 0 | 0 | chip bench workload, E1 sign-off, c809279 |
+| No drop counted by a soft reset | 0 | 0 in 42 core and 39 link reset rounds (release 1.0: 2 and 2 rounds failed) | E1 sign-off, c809279 |
+| RTL coverage, lines and branches | at least 90% | 99.01% lines, 97.71% branches | E1 sign-off, c809279 |
+| Lane latency | at most 40 cycles | 34 | L4 sign-off, c809279 |
+| Lane gate interval | at most 8 cycles | 8 | L4 sign-off, c809279 |
 | Lane size | about 17,000 cells | 15,809 synthesized, 20,481 placed and routed | L2, 02a6084 |
-| Top size | about 14,000 cells | 13,241 synthesized, 17,117 placed | T1, 433b728; R3, 79ba72f |
-| Lane setup, slow, 5% OCV | met in func and shift | +0.517 ns func, +6.041 ns shift | L3 sign-off, 236c0fb |
-| Lane hold, func and shift | met at every corner | slow +0.271, typical +0.189, fast +0.112 ns | L3 sign-off, 236c0fb |
-| Lane hold buffers | at most 10% of cell area | 2.97% | L3, 236c0fb |
-| Lane clock skew, SRAMs counted | at most 0.5 ns | 0.305 ns | L3, 236c0fb |
-| SRAM clock lead on lane registers | at most 0.4 ns | 0.190 ns slow | L3, 236c0fb |
-| Lane IR drop | at most 1.0% | 0.102% | L3 sign-off, 236c0fb |
-| Lane DRC and LVS | clean | clean | L3 sign-off, 236c0fb |
+| Top size | about 14,000 cells | 13,166 synthesized, 20,059 placed | E1, c809279 |
+| Lane setup, slow, 5% OCV | met in func and shift | +0.517 ns func, +6.041 ns shift | L4 sign-off, c809279 |
+| Lane hold, func and shift | met at every corner | slow +0.271, typical +0.189, fast +0.112 ns | L4 sign-off, c809279 |
+| Lane hold buffers | at most 10% of cell area | 2.97% | L4, c809279 |
+| Lane clock skew, SRAMs counted | at most 0.5 ns | 0.305 ns | L4, c809279 |
+| SRAM clock lead on lane registers | at most 0.4 ns | 0.190 ns slow | L4, c809279 |
+| Lane IR drop | at most 1.0% | 0.102% | L4 sign-off, c809279 |
+| Lane DRC and LVS | clean | clean | L4 sign-off, c809279 |
 | Lane utilization at freeze | 52% | 52.0% of the row area at placement | F1 and L2, 02a6084 |
 | Channels between lanes | at most 40 um | 39.98 um | T1, 433b728 |
-| Top setup, slow, 5% OCV | met in func and shift | +0.043 ns func (link_frame), +5.715 ns shift | R9 sign-off, 236c0fb |
-| Top hold, func | met at every corner | slow +0.342, typical +0.193, fast +0.105 ns | R9 sign-off, 236c0fb |
-| Top hold, shift | met at every corner | slow +0.342, typical +0.193, fast +0.078 ns | R9 sign-off, 236c0fb |
-| Link output window | 1.0 to 6.0 ns after each edge | setup +0.043 slow, hold +0.261 fast | R9 sign-off, 236c0fb |
-| Top hold buffers | at most 10% of cell area | 2.48% of 452,500 um2, every delay cell counted | R9, 236c0fb |
-| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.061 ns; 0.715 ns at slow (0.521 typical, 0.426 fast) | R9, 236c0fb |
-| ADC and link clock insertion | at most 3.5 ns | 2.035 and 2.888 ns at slow | R9, 236c0fb |
-| ADC and link clock skew | at most 0.5 ns | 0.179 and 0.241 ns at slow | R9, 236c0fb |
-| Top IR drop | at most 2.0% | 1.136% VDD, 0.661% VSS | R9 sign-off, 236c0fb |
-| Top LVS | clean | clean (lane checked in its own run) | R9 sign-off, 236c0fb |
-| Top DRC | clean | clean, density included | R9 sign-off, 236c0fb |
-| Flat timing across both levels | met | setup +0.043 ns func slow; hold func +0.274 slow, +0.187 typical, +0.105 fast; shift fast +0.078 | R9 and L3, 236c0fb |
-| Antenna ratio, diode cells only (project check) | at most 200 (pad receiver gates 220) | no marker | R9, 236c0fb |
+| Top setup, slow, 5% OCV | met in func and shift | +0.034 ns func (link_frame), +5.715 ns shift | E1 sign-off, c809279 |
+| Top hold, func | met at every corner | slow +0.342, typical +0.193, fast +0.105 ns | E1 sign-off, c809279 |
+| Top hold, shift | met at every corner | slow +0.342, typical +0.193, fast +0.098 ns | E1 sign-off, c809279 |
+| Link output window | 1.0 to 6.0 ns after each edge | setup +0.034 slow, hold +0.261 fast | E1 sign-off, c809279 |
+| Top hold buffers | at most 10% of cell area | 2.47% of 456,543 um2, every delay cell counted | E1, c809279 |
+| Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.060 ns; 0.712 ns at slow (0.518 typical, 0.426 fast) | E1, c809279 |
+| ADC and link clock insertion | at most 3.5 ns | 2.035 and 2.889 ns at slow | E1, c809279 |
+| ADC and link clock skew | at most 0.5 ns | 0.179 and 0.240 ns at slow | E1, c809279 |
+| Top IR drop | at most 2.0% | 1.137% VDD, 0.662% VSS | E1 sign-off, c809279 |
+| Top LVS | clean | clean (lane checked in its own run) | E1 sign-off, c809279 |
+| Top DRC | clean | clean, density included | E1 sign-off, c809279 |
+| Flat timing across both levels | met | setup +0.034 ns func slow; hold func +0.274 slow, +0.187 typical, +0.105 fast; shift fast +0.098 | E1 and L4, c809279 |
+| Antenna ratio, diode cells only (project check) | at most 200 (pad receiver gates 220) | no marker | E1, c809279 |
+| ECO size (goals set before the stage ran) | at most 555 added, 552 removed, 1 moved, 1,515 nets | 551 added, 164 removed, 1 moved (a name), 1,115 nets | E1 sign-off, c809279 |
 
 Sign-off verdicts and figures: `runs/signoff.csv` (recorded by the release
-build, L3 and R9).
+builds: L3 and R9 for release 1.0, E1 for release 1.1).
 
 ## Layout of the repository
 
@@ -104,6 +113,7 @@ build, L3 and R9).
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; the limits files are locked |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, review, floorplans |
+| `eco/` | ECO 1: RTL and bench patches on the released sources, cone comparison, ECO stage, make rules |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -121,13 +131,19 @@ make bench              # RTL benches of both levels through signoff
 make ci                 # the CI command (.ci/run): benches, lane flow to placement, early sign-off
 make signoff            # every level to GDS, the whole sign-off, lane first, and the project's checks
 make handoff            # hand-off views of a signed-off build into build/handoff
+make eco1-bench         # ECO 1 benches on the patched copy of the sources
+make eco1-image         # the ECO's cells highlighted on the routed chip
 ```
 
-Release 1.0 was built in a new checkout with an empty `build/` by `make
-signoff LANE_CORES=8 TOP_CORES=8 NUM_CORES=8 SIGNOFF_FLAGS=--record`,
-after which the recorded `runs/signoff.csv` was committed, both levels
-passed `signoff run signoff/NAME.toml --release`, and `make handoff`
-wrote the views (`runs/closure_r9.rst`, sections 7 and 8).
+`make signoff` builds and signs off the lane, the chip of release 1.0
+(`signoff/orbit_das.toml`) and then ECO 1 on the routed chip
+(`make eco1-gds`, signed off by `signoff/orbit_das_eco1.toml`), and runs
+the project's checks on both chips. `make handoff` takes the chip views
+from the ECO build. Release 1.1 was built in a new checkout with an empty
+`build/` by `make signoff LANE_CORES=8 TOP_CORES=8 NUM_CORES=8
+SIGNOFF_FLAGS=--record`, after which the recorded `runs/signoff.csv` was
+committed (`runs/eco1_e1.rst`, section 7). Release 1.0 was built the same
+way (`runs/closure_r9.rst`, sections 7 and 8).
 
 Every generated file goes into `build/`, which is not committed. The
 lane and chip stages run at `LANE_CORES` and `TOP_CORES` threads, and
