@@ -12,7 +12,7 @@ Orbit-DAS is a full chip in IHP SG13G2 with its own pad ring. The die is
 given in the Orbit-DAS interface, and the design in the Orbit-DAS
 specification. Every figure below names the run that made it.
 
-Release 1.1 is release 1.0 with ECO 1, a functional change of the routed
+Release 1.1 is commit 8b0833a: release 1.0 with ECO 1, a functional change of the routed
 chip that stops a read-side soft reset from counting drops (section 3).
 Its build, of commit c809279, holds the lane run L4, the chip of release
 1.0 rebuilt (R10) and the chip with ECO 1 (E1); L4 and R10 equal L3 and

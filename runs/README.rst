@@ -118,12 +118,12 @@ X4     orbit_das   ECO         +0.034    0         +0.098 fast   --        0    
                                                                                             every check passed but record
 L4     das_lane    routed      +0.517    0         +0.112 fast   0         0      278,886   release 1.1 build, make signoff of
                                                                                             c809279: figures equal to L3;
-                                                                                            SIGNOFF PASS
+                                                                                            SIGNOFF PASS, and with --release
 R10    orbit_das   routed      +0.043    0         +0.078 fast   0         0      452,500   same build, release 1.0 chip: DEF
                                                                                             equal to R9's; SIGNOFF PASS
 E1     orbit_das   ECO         +0.034    0         +0.098 fast   --        0      456,543   same build, ECO 1: DEF equal to
-                                                                                            X4's; SIGNOFF PASS
-                                                                                            (eco1_e1.rst)
+                                                                                            X4's; SIGNOFF PASS, and with
+                                                                                            --release (eco1_e1.rst)
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Runs of record and rebuilds

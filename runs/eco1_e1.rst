@@ -237,7 +237,60 @@ this build, and ``orbit_das_eco1_cells.png`` shows the cells that the ECO
 added, highlighted on the routed chip: a cluster beside the elastic-buffer
 SRAMs and a few in the column of top logic west of the lanes.
 
-8. What went unchecked
+8. Release runs, hand-off and CI
+================================
+
+The release commit is 8b0833a, which adds to c809279 the figures that the
+build recorded in ``runs/signoff.csv``, this record and the documents. In
+the release checkout, pulled to 8b0833a with ``runs/signoff.csv`` equal
+to the one the build wrote, ``signoff run signoff/das_lane.toml
+--release`` gave SIGNOFF PASS (29 passed, ``das_lane_release_l4.txt``)
+and ``signoff run signoff/orbit_das_eco1.toml --release`` gave SIGNOFF
+PASS (32 passed, ``record`` 19 of 19 against the recorded rows,
+``orbit_das_eco1_release_e1.txt``). ``make handoff HANDOFF_THREADS=4``
+then ran in 23 s: every hand-off SDC read back clean in plain ``sta``
+(``CHECK PASS handoff_sdc`` for both modes of both levels), the pad list
+holds 77 pads, and the chip's views come from the ECO database. CI
+(``.ci/run`` with an empty HOME at 4 threads) passed on 8b0833a in
+25 minutes 19 seconds, and on c809279 in 27 minutes 28 seconds. The
+lock check passed in the working checkout at 8b0833a; the release
+checkout has nothing to compare, and its excerpts leave that line out.
+
+The following table is the manifest of the hand-off, with the first 16
+digits of each SHA-256. The lane's netlist, LEF, Liberty, SDC and hold
+report have the digests of release 1.0; its GDS and SPEF files have the
+sizes of release 1.0 and other digests, whose cause was not looked into
+(the lane's DEF and figures equal L3's).
+
+=========================================  ===========  ================
+File                                       Bytes        SHA-256
+=========================================  ===========  ================
+README.txt                                 4,892        a26365218735691d
+das_lane/das_lane.func.sdc                 53,228       b97c89c0d927287c
+das_lane/das_lane.gds                      20,236,004   bb5b6221eaeb98f0
+das_lane/das_lane.hold.rpt                 1,017        b53512251e507b8b
+das_lane/das_lane.lef                      27,486       5a915633be677200
+das_lane/das_lane.shift.sdc                53,337       f00277299b56f74b
+das_lane/das_lane.v                        2,165,361    f5c52a0fb7b8f01f
+das_lane/das_lane_fast.lib                 82,793       5d20be87b3771872
+das_lane/das_lane_fast_1p32V_m40C.spef     17,198,952   8673eae576f60ee0
+das_lane/das_lane_slow.lib                 82,791       f67db49390dbe8d5
+das_lane/das_lane_slow_1p08V_125C.spef     17,198,952   ed38d2806ea4b5f5
+das_lane/das_lane_typ.lib                  82,791       f56185d139ecc72e
+das_lane/das_lane_typ_1p20V_25C.spef       17,198,949   99c66fd7a0afec51
+orbit_das/das_lane.v                       2,165,361    f5c52a0fb7b8f01f
+orbit_das/orbit_das.func.sdc               27,823       52e3f1b1eca18911
+orbit_das/orbit_das.gds                    282,733,364  ffb56149067201fc
+orbit_das/orbit_das.hold.rpt               1,072        b10842fb9577e908
+orbit_das/orbit_das.pads.txt               8,221        170ad7f552eb9582
+orbit_das/orbit_das.shift.sdc              15,690       169d829f558b40e8
+orbit_das/orbit_das.v                      3,010,164    2afb0e9dffa6f8cb
+orbit_das/orbit_das_fast_1p32V_m40C.spef   23,626,745   d597257ab0266fc5
+orbit_das/orbit_das_slow_1p08V_125C.spef   23,626,745   a06484505f248f33
+orbit_das/orbit_das_typ_1p20V_25C.spef     23,626,742   7af80ab2cb2eec3e
+=========================================  ===========  ================
+
+9. What went unchecked
 ======================
 
 - The two new registers are plain flops outside the scan chains, so the

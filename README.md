@@ -17,7 +17,7 @@ registers in `doc/interface.rst`. The plan review is in
 
 ## Status
 
-Release 1.1 is release 1.0 (commit 9db25d3) with ECO 1, which stops a
+Release 1.1 is commit 8b0833a: release 1.0 (commit 9db25d3) with ECO 1, which stops a
 read-side soft reset from counting drops that never happened (design
 review, finding 21). The released RTL stays as it is; ECO 1 is a patch on
 the released sources in `eco/`, put into the routed chip of release 1.0
@@ -27,7 +27,12 @@ c809279 from a new checkout with an empty build folder, the machine's
 for the released chip `orbit_das` (run R10, whose layout equals R9's) and
 for the chip with ECO 1, `orbit_das_eco1` (run E1), DRC and LVS
 included, and every project check passed on the released chip and on the
-ECO build. The figures that the build recorded are in `runs/signoff.csv`. The figures below come from L4 and E1. The runs
+ECO build. The figures that the build recorded are in `runs/signoff.csv`,
+which 8b0833a adds with the documents. On the same build at 8b0833a,
+`signoff run --release` gave SIGNOFF PASS for `das_lane` and
+`orbit_das_eco1`, `make handoff` wrote the chip views of the ECO
+database, and CI passed on 8b0833a. The figures below come from L4 and
+E1. The runs
 are kept in `runs/README.rst`.
 
 Closed: every target in the table below, and the read-side drop count of
