@@ -9,7 +9,7 @@ PYTHON     ?= python3
 
 export NUM_CORES
 
-.PHONY: all cases bench ci early signoff signoff-lane signoff-top handoff clean
+.PHONY: all cases bench ci early signoff signoff-lane signoff-top signoff-release-1.0 signoff-release-1.1 handoff clean
 
 all: bench
 
@@ -59,7 +59,7 @@ HANDOFF_VIEWS   := $(addprefix $(BUILD)/das_lane/views/,das_lane.lef das_lane_sl
 
 # The chip's views come from the database of its latest ECO, whose build
 # and sign-off folders carry the ECO's name.
-HANDOFF_CHIP_RUN ?= orbit_das_eco1
+HANDOFF_CHIP_RUN ?= orbit_das_eco2
 handoff_run = $(if $(filter orbit_das,$(1)),$(HANDOFF_CHIP_RUN),$(1))
 
 # LEVEL:FILE, each file no older than the level's 6_final.odb
@@ -140,7 +140,14 @@ signoff-lane: lane-route lane-views
 signoff-top: signoff-lane top-gds
 	signoff run signoff/orbit_das.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top eco1-checks
+# The chip of the latest release is ECO 2 on the routed databases of ECO 1
+# and release 1.0, which are built but not signed off again. The targets
+# after it sign off the earlier releases.
+signoff: signoff-lane check-scan-lane check-four-state-lane eco2-checks
+
+signoff-release-1.0: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top
+
+signoff-release-1.1: signoff-release-1.0 eco1-checks
 
 clean:
 	rm -rf $(BUILD)/*

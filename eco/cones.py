@@ -268,6 +268,14 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--force', action='append', default=[],
                         help='register name pattern taken as changed whatever its leaves')
+    parser.add_argument('--keep', action='append', default=[],
+                        help='register name pattern taken as unchanged whatever its data cone leaves, '
+                             'where synthesis drew an unchanged function from other leaves; the '
+                             'equivalence check of the sign-off proves it')
+    parser.add_argument('--beside', action='append', default=[],
+                        help='NEW=OLD: a new register whose name matches the pattern NEW and that has no '
+                             'register of its bus in the old netlist stands beside the first old '
+                             'register whose name matches the pattern OLD')
     parser.add_argument('--patch', required=True)
     parser.add_argument('--summary', required=True)
     arguments = parser.parse_args()
@@ -347,7 +355,8 @@ def main():
             why = []
             if old_type != cell_type:
                 why.append('cell %s was %s' % (cell_type, old_type))
-            if new.cone(pins['D'], None) != old.cone(old_pins['D'], None):
+            if new.cone(pins['D'], None) != old.cone(old_pins['D'], None) \
+                    and not any(re.fullmatch(pattern, name) for pattern in arguments.keep):
                 why.append('data cone leaves differ')
             for pin in CONTROL_PINS:
                 if (pin in pins) != (pin in old_pins):
@@ -383,6 +392,33 @@ def main():
         pins = new_registers[key][1]
         if key not in old_registers or new.cone(pins['D'], None) != old.cone(old_registers[key][1]['D'], None):
             new.cone(pins['D'], cells)
+
+    # A control pin takes the net of an unchanged register that has the same
+    # one. Where no register has it (a reset that the patch adds), the cone
+    # that makes the net is copied like a data cone.
+    def control_siblings(key, name, pin, net):
+        target = new.resolve(net)
+        siblings = sorted(old_keyed[other][0] for other, (_, other_pins) in new_registers.items()
+                          if other in old_registers and other not in changed
+                          and pin in other_pins and new.resolve(other_pins[pin]) == target)
+        # Registers of the same unit first, since they stand nearby
+        unit = name.split('.')[0]
+        near = [other for other in siblings if other.split('.')[0] == unit]
+        return (near or siblings)[:64]
+
+    def register_name(key):
+        return old_keyed[key][0] if key in old_keyed else new_keyed[key][0]
+
+    for key in changed:
+        pins = new_registers[key][1]
+        old_pins = old_registers[key][1] if key in old_registers else {}
+        for pin in CONTROL_PINS:
+            if pin not in pins:
+                continue
+            if old_pins and pin in old_pins and new.cone(pins[pin], None) == old.cone(old_pins[pin], None):
+                continue
+            if not control_siblings(key, register_name(key), pin, pins[pin]):
+                new.cone(pins[pin], cells)
 
     # Nets inside the cone are new; every other net is a leaf named by its
     # driver in the new netlist, which the database also has.
@@ -428,18 +464,12 @@ def main():
                         connections += [pin, reference(net)]
                 elif pin in CONTROL_PINS:
                     leaves = new.cone(net, None)
-                    if not old_pins or leaves != old.cone(old_pins[pin], None):
-                        target = new.resolve(net)
-                        siblings = sorted(old_keyed[other][0] for other, (_, other_pins) in new_registers.items()
-                                          if other in old_registers and other not in changed
-                                          and pin in other_pins and new.resolve(other_pins[pin]) == target)
-                        # Registers of the same unit first, since they stand nearby
-                        unit = name.split('.')[0]
-                        near = [other for other in siblings if other.split('.')[0] == unit]
-                        siblings = (near or siblings)[:64]
-                        if not siblings:
-                            sys.exit('cones: no register in the database has the %s of %s' % (pin, name))
-                        connections += [pin, 's:' + ' '.join(siblings)]
+                    if not old_pins or pin not in old_pins or leaves != old.cone(old_pins[pin], None):
+                        siblings = control_siblings(key, name, pin, net)
+                        if siblings:
+                            connections += [pin, 's:' + ' '.join(siblings)]
+                        else:
+                            connections += [pin, reference(net)]
                 elif pin in library[cell_type][0]:
                     connections += [pin, 'q:' + new.resolve(net)]
             state = 'new' if key not in old_registers else 'changed'
@@ -449,10 +479,16 @@ def main():
                 pattern = re.escape(re.sub(r'\[\d+\]', '[0]', name)).replace(r'\[0\]', r'\[\d+\]')
                 neighbours = sorted(old_keyed[other][0] for other in old_registers
                                     if re.fullmatch(pattern, old_keyed[other][0]))
+                chosen = sorted(old_keyed[other][0] for entry in arguments.beside
+                                if re.fullmatch(entry.split('=', 1)[0], name)
+                                for other in old_registers
+                                if re.fullmatch(entry.split('=', 1)[1], old_keyed[other][0]))
                 if partners:
                     beside = [new_name for old_name, new_name, _ in renames if old_name == name][0]
                 elif neighbours:
                     beside = neighbours[0]
+                elif chosen:
+                    beside = chosen[0]
                 else:
                     sys.exit('cones: no register beside which %s can stand' % name)
             handle.write('  {%s %s %s %s {%s}}\n' % (tcl_word(name), cell_type, state, tcl_word(beside),

@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco1.tcl   Read-side reset patch on the routed chip
+# eco1.tcl   ECO stage on the routed chip
 # ===========================================================================
 
 source $::env(ROOT)/flow/orbit_das/stage.tcl
@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 source $build/objects/cones.tcl
 
 set max_loads 8
-set eco_prefix eco1_
+
+# ECO 1 ran first with this script, whose names it keeps by default
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+set eco_prefix ${eco_name}_
 
 # ---------------------------------------------------------------------------
 # Start state
@@ -430,7 +433,7 @@ foreach net $touched {
   }
 }
 utl::report "ECO cells added [llength $new_insts], removed [llength $removed], nets removed $dead_nets"
-set handle [open $build/objects/eco1_removed.txt w]
+set handle [open $build/objects/${eco_name}_removed.txt w]
 puts $handle [join $removed \n]
 close $handle
 
@@ -632,13 +635,13 @@ foreach net $touched {
   }
 }
 utl::report "ECO nets rerouted [llength $touched]"
-set handle [open $build/objects/eco1_nets.txt w]
+set handle [open $build/objects/${eco_name}_nets.txt w]
 puts $handle [join [lmap net $touched {$net getName}] \n]
 close $handle
 global_route -end_incremental
 
 set route_arguments [list \
-  -output_drc $reports/6_eco1.drc.rpt \
+  -output_drc $reports/6_${eco_name}.drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1]
 detailed_route {*}$route_arguments
@@ -648,11 +651,11 @@ while {[check_antennas] && $round < $antenna_rounds} {
   detailed_route {*}$route_arguments
   incr round
 }
-check_antennas -report_file $reports/6_eco1.antenna.rpt
+check_antennas -report_file $reports/6_${eco_name}.antenna.rpt
 
 set markers 0
-if {[file exists $reports/6_eco1.drc.rpt]} {
-  set handle [open $reports/6_eco1.drc.rpt]
+if {[file exists $reports/6_${eco_name}.drc.rpt]} {
+  set handle [open $reports/6_${eco_name}.drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
@@ -677,4 +680,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 read_top_sdc
-report_stage 6_eco1
+report_stage 6_${eco_name}

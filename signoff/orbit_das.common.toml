@@ -82,19 +82,8 @@ reason = "a lockup latch passes the bit on the opposite clock phase, so a hop be
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_spi_target.*", "u_clock_reset.spi_disarmed"]
-modes  = ["func"]
-reason = "the SPI target is reset straight from rst_n, because spi_sclk is stopped while rst_n is released, and an edge that finds rst_n low disarms the frame"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "u_reg_file.adc_soft_reset", "u_reg_file.link_soft_reset"]
-modes  = ["func"]
-reason = "asserted asynchronously and released through the reset synchronizer of each domain"
-
+# The entries for rst_n and the soft resets differ between the released
+# chip and ECO 2, and stand in each configuration.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_sample_fifo.wr_gray", "u_sample_fifo.rd_gray", "u_sample_fifo.drop_gray", "u_sample_fifo.u_wr_flush.request", "u_sample_fifo.u_wr_flush.acknowledge", "u_sample_fifo.u_rd_flush.request", "u_sample_fifo.u_rd_flush.acknowledge", "u_elastic_buffer.wr_gray", "u_elastic_buffer.rd_gray", "u_elastic_buffer.written_gray", "u_elastic_buffer.u_wr_flush.request", "u_elastic_buffer.u_wr_flush.acknowledge", "u_elastic_buffer.u_rd_flush.request", "u_elastic_buffer.u_rd_flush.acknowledge", "u_reg_file.config_toggle", "u_spi_target.write_toggle", "u_spi_target.read_toggle", "u_clock_reset.u_adc_reset.stage[1]", "u_clock_reset.u_link_reset.stage[1]"]

@@ -80,3 +80,19 @@ max    = 1515
 name  = "eco1_rtl_reverted"
 build = "sh -c 'patch -R -p1 --batch -d build/orbit_das_eco1/src < eco/rtl.patch'"
 fails = "bench"
+
+# ---------------------------------------------------------------------------
+# Reset crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_spi_target.*", "u_clock_reset.spi_disarmed"]
+modes  = ["func"]
+reason = "the SPI target is reset straight from rst_n, because spi_sclk is stopped while rst_n is released, and an edge that finds rst_n low disarms the frame"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_reg_file.adc_soft_reset", "u_reg_file.link_soft_reset"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer of each domain"
