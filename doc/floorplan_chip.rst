@@ -390,7 +390,9 @@ link     fast    114    1.148     1.190      1.242     0.094
 
 The targets are 5.9 ns insertion and 0.8 ns skew for the core tree, and
 3.5 ns and 0.5 ns for the capture and link trees (section 9). The latest
-core sinks are the lanes' clock pins.
+core sinks are the lanes' clock pins. The link rows leave out the 36 DDR
+cell registers and the forwarded clock's mux, which the link tree counts
+(section 9), and with them the tree misses both targets.
 
 8.9 Routing and finishing
 -------------------------

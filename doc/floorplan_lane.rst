@@ -5,22 +5,23 @@
 7. Lane floorplan
 =================
 
-``das_lane`` is hardened as a block of 1,620 x 850 um. Its four SRAMs stand
-in two columns, one pair of banks to a column, with two macros along the
-north edge and two along the south edge. All their pins face a logic band
+``das_lane`` is hardened as a block of 1,620.00 x 729.04 um. Its four SRAMs
+stand in two columns, one pair of banks to a column, with two macros along
+the north edge and two along the south edge. All their pins face a logic band
 across the middle, which holds every standard cell. The ports enter on the
 west edge at mid-height, the supply comes in on TopMetal1 straps from the top
 level, and the scan flops form two chains that end in the lane's lockup
 latches. The numbers below are set in ``flow/das_lane/settings.tcl`` and
-measured on run P1 (section 7.8) up to placement and on run L1 (section
-7.12) from the clock tree to the GDS.
+measured on run F1 (section 7.8) up to placement and on runs L2 to L4
+(section 7.12) from the clock tree to the GDS.
 
 7.1 Outline
 -----------
 
-The width follows from two SRAM columns side by side, and the height from
-two SRAM rows, their halos and the rows of the logic band. The following
-table derives both.
+The width follows from two SRAM columns side by side. The height follows
+from two SRAM rows, their halos and the 76 rows of the logic band, the
+count that gives the standard cells of the frozen RTL 52% of the row area
+(section 12). The following table derives both.
 
 ==========================  ===========  ==============================================
 Item                        Value        Derivation
@@ -32,10 +33,10 @@ Gap between columns         40.00 um     one 20 um halo on each side
 Core, x                     5.28 to      11 sites of 0.48 um in from each edge
                             1,614.72 um
 Core, y                     7.56 to      2 rows of 3.78 um in from the south edge,
-                            839.16 um    220 rows in all
-Logic band                  219.24 to    108 rows of 3.78 um between the halos
-                            627.48 um
-Height                      850.00 um    7.56 + 191.34 + 20.34 + 408.24 + 20.34 +
+                            718.20 um    188 rows in all
+Logic band                  219.24 to    76 rows of 3.78 um between the halos
+                            506.52 um
+Height                      729.04 um    7.56 + 191.34 + 20.34 + 287.28 + 20.34 +
                                          191.34 + 10.84
 ==========================  ===========  ==============================================
 
@@ -58,9 +59,9 @@ master name and placed by instance name.
 =============  ======  =======  =================  ===========  ============
 Instance       Column  Edge     Lower left (um)    Orientation  Pins face
 =============  ======  =======  =================  ===========  ============
-``u_coh0``     west    north    5.52, 647.82       R0           south
+``u_coh0``     west    north    5.52, 526.86       R0           south
 ``u_coh1``     west    south    5.52, 7.56         MX           north
-``u_vec0``     east    north    830.00, 647.82     R0           south
+``u_vec0``     east    north    830.00, 526.86     R0           south
 ``u_vec1``     east    south    830.00, 7.56       MX           north
 =============  ======  =======  =================  ===========  ============
 
@@ -74,17 +75,17 @@ holds no rows at all.
 The density that the outline is held to is the standard-cell area over the
 row area that remains after the macros and halos are cut out. The outline is
 sized for 52% at placement, which leaves room for the clock tree and hold
-repair. The following table gives the figures of run P1.
+repair. The following table gives the figures of run F1.
 
 ==========================  ===============  ==================================
-Item                        Value            Note
+Item                        Value            Derivation
 ==========================  ===============  ==================================
-Core area                   1,338,410 um2
-Row area                    657,038 um2      108 rows of 1,609.44 um
+Core area                   1,143,732 um2    1,609.44 x 710.64 um
+Row area                    462,360 um2      76 rows of 1,609.44 x 3.78 um
 Macro area                  600,410 um2      four SRAMs
-Cell area                   342,345 um2      25,135 cells at placement
-Row density                 52.1%            target 52% +- 3 points
-Cells and macros over core  70.4%            the sign-off utilization figure
+Cell area                   240,519 um2      run F1, at placement
+Row density                 52.0%            target 52% +- 3 points
+Cells and macros over core  73.5%            the floorplan check's utilization
 ==========================  ===============  ==================================
 
 7.4 Pins
@@ -98,15 +99,18 @@ following table gives the groups from south to north.
 ==============  =====  ====================  =====================================
 Group           Pins   y (um)                Ports
 ==============  =====  ====================  =====================================
-``scan_``       6      291.48 to 304.08      ``scan_en``, ``scan_in``,
+``scan_``       6      231.00 to 243.60      ``scan_en``, ``scan_in``,
                                              ``scan_mode``, ``scan_out``
-``out_``        37     314.16 to 404.88      ``out_addr`` to ``out_valid``
-``rst_n``       1      414.96
-``clk``         1      425.04                mid-height
-``in_``         63     435.12 to 591.36      ``in_addr`` to ``in_yq``,
+``out_``        37     253.68 to 344.40      ``out_addr`` to ``out_valid``
+``rst_n``       1      354.48
+``clk``         1      364.56                mid-height, on the 0.42 um grid
+``in_``         63     374.64 to 530.88      ``in_addr`` to ``in_yq``,
                                              ``in_ready`` included
-``cfg_``        3      601.44 to 606.48      ``cfg_alpha``
+``cfg_``        3      540.96 to 546.00      ``cfg_alpha``
 ==============  =====  ====================  =====================================
+
+The top 13 pins, from 508.20 um up, lie north of the band, beside
+``u_coh0`` and its halo.
 
 7.5 Power grid
 --------------
@@ -143,13 +147,14 @@ flops are sorted by height into two chains of equal length, chain 0 in the
 southern half and chain 1 in the northern half. Each chain is cut into six
 stripes of equal count, walked alternately east and west from the stripe
 nearest the ports, so that it ends on the west side near its latch. The
-following table gives the chains of run P1.
+following table gives the chains of the frozen RTL, whose 1,470 scan flops
+split evenly.
 
 =======  ==============  =====  ==============  ==============
 Chain    Input           Flops  Ends in         Output
 =======  ==============  =====  ==============  ==============
-0        ``scan_in[0]``  1,076  ``u_lockup0``   ``scan_out[0]``
-1        ``scan_in[1]``  1,077  ``u_lockup1``   ``scan_out[1]``
+0        ``scan_in[0]``  735    ``u_lockup0``   ``scan_out[0]``
+1        ``scan_in[1]``  735    ``u_lockup1``   ``scan_out[1]``
 =======  ==============  =====  ==============  ==============
 
 The order is written to ``reports/scan_chains.txt``. No clock tree exists
@@ -166,7 +171,7 @@ orientation and on pin direction.
 =====================  =================================================================
 Check                  Target
 =====================  =================================================================
-Outline                1,620 x 850 um, as set
+Outline                1,620.00 x 729.04 um, as set
 Density                cell area over row area 0.52 +- 0.03
 Macros                 four, fixed, inside the die and on the 5 nm grid, no overlap,
                        column and edge as in 7.2, R0 on the north edge, MX on the
@@ -189,44 +194,23 @@ shape that does not connect, and any ``check_placement`` violation.
 7.8 Placement results
 ---------------------
 
-Run P1 is ``make lane-place`` on the RTL that synthesizes to 20,405 cells
-(2,153 flops, 12 clock gates, four SRAMs), on four threads at the slow
-corner in functional mode, with 5% derates and 0.261 ns setup uncertainty
+Run F1 is ``make lane-place`` on the frozen RTL, which synthesizes to 15,809
+cells (1,470 scan flops, 15 clock gates, four SRAMs), timed at the slow
+corner in functional mode with 5% derates and 0.261 ns setup uncertainty
 from the SDC. Clocks are ideal. The following table gives its figures.
 
 ================================  ===============
 Item                              Value
 ================================  ===============
-Cells after placement             25,135
-Ties added at the floorplan       2,945
-Setup WNS after repair_design     -1.211 ns
-Setup TNS after repair_design     -18.298 ns
-Rebuffer cells taken out          16
-Setup WNS at placement            -0.074 ns
-Setup TNS at placement            -0.134 ns
-Failing endpoints                 3
-Hold WNS, ideal clocks            -0.427 ns
-Slew, load and fanout violations  0
+Setup WNS at placement            +0.768 ns
+Setup TNS at placement            0
+Hold WNS, ideal clocks            -0.540 ns
+Standard-cell area                240,519 um2
+Row density                       52.0%
+Floorplan check                   36 of 36 items
 ================================  ===============
 
-All three failing endpoints are partial products of multiplier 2, reached
-from ``stage1_addr[0]`` through the bank multiplexer in 45 to 47 cells.
-Timing repair had strung 16 rebuffer cells in series on one of them, which
-the flow takes out before sizing again. The worst hold paths end on SRAM
-data inputs, whose 0.85 to 0.97 ns hold is repaired after the clock tree.
-The following table gives the run time of each stage.
-
-===============  ========  ===========
-Stage            Time      Peak memory
-===============  ========  ===========
-synthesis        23 s      0.2 GB
-floorplan        1 s       0.2 GB
-scan replace     0.4 s     0.1 GB
-power grid       1 s       0.2 GB
-global place     32 s      0.4 GB
-place            20 s      0.4 GB
-views, a corner  2 to 3 s  0.2 GB
-===============  ========  ===========
+Hold is repaired only after the clock tree (section 7.9).
 
 7.9 Clock tree
 --------------
@@ -236,20 +220,19 @@ with ``sg13g2_buf_16`` cells. Sinks are clustered in groups of at most eight
 within 100 um, and tree buffers stand at most 250 um apart. Eight is the
 fanout limit of the kit's Liberty, which binds clock nets as well. Where the
 branches of a small gated tree are too short to take buffers, the tree
-builder drives all leaves of that tree from one net (16 loads on this lane),
-so every clock net with more than eight loads is split afterwards among
-buffers of its driver's kind. Each of the 15 clock gates
-(``sg13g2_slgcp_1``) heads a subtree of its own.
+builder drives all leaves of that tree from one net, so every clock net
+with more than eight loads is split afterwards among buffers of its
+driver's kind. Each of the 15 clock gates (``sg13g2_slgcp_1``) heads a
+subtree of its own.
 
 The SRAM clock pins are taken off before the tree is built, because the tree
 builder would balance them to the registers on a macro tree of their own,
-and that tree also spread the registers by 0.39 ns instead of 0.32 ns. Once
-the tree stands, each SRAM clock pin gets an ``sg13g2_buf_8`` in the first
-row of the band in front of it. That buffer is fed from the net of the
-ungated trunk that brings the pin 0.15 ns ahead of the registers' mean
-arrival at the slow corner. The eight best trunk nets by estimate are each
-timed and the closest is kept, so no clock gate lies between ``clk`` and an
-SRAM.
+which also spreads the registers further. Once the tree stands, each SRAM
+clock pin gets an ``sg13g2_buf_8`` in the first row of the band in front of
+it. That buffer is fed from the net of the ungated trunk that brings the
+pin 0.15 ns ahead of the registers' mean arrival at the slow corner. The
+eight best trunk nets by estimate are each timed and the closest is kept,
+so no clock gate lies between ``clk`` and an SRAM.
 
 The early SRAM clock covers part of the SRAM input hold of 0.85 to 0.97 ns,
 and hold repair covers the rest with ``sg13g2_dlygate4sd3_1`` cells. The
@@ -298,39 +281,39 @@ placement, and each chain visits its clusters from the latest to the
 earliest clock arrival at the slow corner, so that every shift hop is
 captured no later than it is launched. Clusters within 25 ps of each other
 count as one step, and within a step the chain goes to the nearest cluster
-next. Inside a cluster it goes to the nearest flop. The following table
-gives the chains of run L1.
-
-=======  =====  ========  ==================  ==================
-Chain    Flops  Clusters  Length, placement   Length, by cluster
-=======  =====  ========  ==================  ==================
-0        735    133       16.1 mm             30.7 mm
-1        735    128       16.1 mm             29.8 mm
-=======  =====  ========  ==================  ==================
-
-The lengths are the sums of the Manhattan distances between neighbours. The
-new order is written to ``reports/scan_chains_cts.txt``.
+next. Inside a cluster it goes to the nearest flop. The new order is
+written to ``reports/scan_chains_cts.txt``.
 
 7.11 Routing and finish
 -----------------------
 
 Before global routing, an ``sg13g2_antennanp`` diode is put at each input
-pin that drives a gate, 70 in all. The top sees the lane through an abstract
-without antenna figures, so these diodes protect the gates behind the
-lane's inputs from the top's long wires. Global routing uses Metal2 to Metal5
-with the layer adjustments below, which keep Metal2 lightly loaded because a
-crowded Metal2 slows detailed routing most. Metal1 is left to pin access and
-the grid, and TopMetal1 to the supply straps. The following table gives the
-adjustments.
+pin that drives a gate, 70 in all, to protect the gates behind the lane's
+inputs from the top's long wires. The abstract also carries, for each pin,
+the gate and diffusion area of the cell pins on its net, so that the chip's
+own antenna check and repair judge the nets into the lane.
 
-=======  ==========  ===================
-Layer    Adjustment  Usage in run L1
-=======  ==========  ===================
-Metal2   0.65        44.4%
-Metal3   0.50        41.8%
-Metal4   0.15        11.7%
-Metal5   0.15        19.2%
-=======  ==========  ===================
+The SRAM abstract gives each input its gate area but none of the macro's
+metal between the pin and its input latch, which the kit's antenna deck
+counts. On the nets of run L2 the deck read 203 to 206 where
+``check_antennas`` read 140 to 166. After global routing, and again after
+detailed routing, every SRAM input net whose cumulative ratio passes 120
+therefore gets a diode on a free site beside its first SRAM pin, outside
+the halo.
+
+Global routing uses Metal2 to Metal5 with the layer adjustments below,
+which keep Metal2 lightly loaded because a crowded Metal2 slows detailed
+routing most. Metal1 is left to pin access and the grid, and TopMetal1 to
+the supply straps. The following table gives the adjustments.
+
+=======  ==========
+Layer    Adjustment
+=======  ==========
+Metal2   0.65
+Metal3   0.50
+Metal4   0.15
+Metal5   0.15
+=======  ==========
 
 The global router stops on any overflow, so detailed routing never starts
 from a congested route. Timing is repaired again on the global-route
@@ -352,68 +335,51 @@ propagated clocks, from an SDC without ``set_driving_cell``.
 7.12 Routed results
 -------------------
 
-Run L1 is ``make lane-place lane-cts lane-route lane-views`` on the RTL that
-synthesizes to 15,809 cells (1,470 scan flops, 15 clock gates, four SRAMs),
-on four threads. Clock-tree and global-route slack is estimated, with the
-flow's SRAM hold uncertainty. Final slack comes from extraction with the
-flow's nominal rules and the SDC as written. The following table gives the
-slack after each stage.
+Run L2 took the frozen RTL through the lane flow in the fixed outline on
+eight threads. Runs L3 and L4 are the lane runs of the release builds of
+releases 1.0 and 1.1 (``make signoff`` at eight threads), with the SRAM
+input diodes of section 7.11, and their netlists, DEFs and figures are
+equal. Each of the three gave SIGNOFF PASS on all 29 applicable checks, DRC
+and LVS included, and ended with no global-route overflow and no router
+violation. The following table gives the sign-off figures. Skew and SRAM
+lead come from ``scripts/clock_report.tcl`` on extracted parasitics and the
+hold-cell share from ``scripts/hold_buffers.tcl``. A dash marks a figure
+that was not recorded.
 
-==================  ======  ===============  ==============  ===============
-Stage               Corner  Setup WNS (ns)   Setup TNS (ns)  Hold WNS (ns)
-==================  ======  ===============  ==============  ===============
-Clock tree          slow    0.277            0               0.177
-Clock tree          fast    1.182            0               0.098
-Global route,       slow    -0.400           -4.273          0.126
-before repair
-Global route,       fast    1.129            0               0.078
-before repair
-Global route        slow    0.086            0               0.311
-Global route        fast    1.129            0               0.098
-Final, extracted    slow    0.528            0               0.137
-Final, extracted    typ     0.938            0               0.089
-Final, extracted    fast    1.122            0               0.046
-==================  ======  ===============  ==============  ===============
+==============================  ===================  ===================
+Figure                          L2                   L3 and L4
+==============================  ===================  ===================
+Placed and routed cells         20,481               --
+Standard-cell area              278,614 um2          278,886 um2
+SRAM input diodes               none                 52
+Setup WNS, func, slow           +0.549 ns            +0.517 ns
+Setup WNS, func, typical        +0.990 ns            --
+Setup WNS, func, fast           +1.157 ns            --
+Setup WNS, shift, slow          +6.037 ns            +6.041 ns
+Hold WNS, slow                  +0.272 ns            +0.271 ns
+Hold WNS, typical               +0.187 ns            +0.189 ns
+Hold WNS, fast                  +0.110 ns            +0.112 ns
+Hold cells                      2.97% of cell area   2.97% of cell area
+Clock insertion, slow           1.604 ns             --
+Skew, SRAM pins counted, slow   0.302 ns             0.305 ns
+SRAM lead on registers, slow    0.189 ns             0.190 ns
+IR drop                         0.102%               0.102%
+Wire length                     0.954 m              0.954 m
+Power                           16.4 mW              16.4 mW
+==============================  ===================  ===================
 
-Global routing reads setup about 0.7 ns worse than the tree's estimate and
-0.4 ns worse than extraction, so the repair there errs on the safe side. The
-following table gives the clock tree as extracted.
+Hold is the same in ``func`` and ``shift``. Of the 52 SRAM input diodes,
+which run X2 placed and L3 repeated, 34 were placed after global routing
+and 18 in the rounds after detailed routing. The following table gives the
+run time of each routing stage at eight threads.
 
-=======  ==========  ==========  ==========  =========  ========  =========
-Corner   Reg. min    Reg. mean   Reg. max    SRAM lead  Skew      Max slew
-=======  ==========  ==========  ==========  =========  ========  =========
-slow     1.305 ns    1.487 ns    1.626 ns    0.116 ns   0.321 ns  0.120 ns
-typ      0.839 ns    0.959 ns    1.063 ns    0.078 ns   0.224 ns  0.091 ns
-fast     0.570 ns    0.659 ns    0.744 ns    0.051 ns   0.173 ns  0.076 ns
-=======  ==========  ==========  ==========  =========  ========  =========
+===============  ========  ========
+Stage            L2        L3
+===============  ========  ========
+clock tree       --        123 s
+global route     95 s      314 s
+detailed route   499 s     890 s
+===============  ========  ========
 
-The SRAM lead shrinks from 0.17 ns estimated after the tree to 0.12 ns
-extracted, because the SRAM branches come out slower than the register
-tree. The following table gives the other figures of run L1.
-
-================================  ==================================
-Item                              Value
-================================  ==================================
-Global-route overflow             0
-Antenna diodes at global route    42, for 39 violations
-Router violations                 0, no antenna round needed
-Antenna violations after routing  0
-Hold cells                        441 cells, 7,513 um2, 2.70%
-Hold cells on SRAM inputs         87 cells, 1,740 um2
-Clock nets split                  one net of 16 loads, 2 buffers
-================================  ==================================
-
-A whole sign-off run of L1 passed every layout, timing and deck check, with
-0.569 ns of setup slack at the slow corner and 0.058 ns of hold slack at the
-fast corner. The following table gives the run time of each stage.
-
-===============  =========  ===========
-Stage            Time       Peak memory
-===============  =========  ===========
-clock tree       138 s      0.4 GB
-global route     112 s      0.8 GB
-detailed route   637 s      1.9 GB
-finish           22 s       0.6 GB
-GDS              3.6 s      0.5 GB
-views, a corner  9 to 10 s  0.4 GB
-===============  =========  ===========
+The routing stages of L3 take longer because each SRAM input net is judged
+with ``check_antennas``, and the rounds after detailed routing route again.

@@ -76,6 +76,13 @@ diagram. The signal pins are given in the interface, section 2, and their
 edges in the specification, section 8.2. Every pad carries a 70 x 70 um
 bond pad on its outer edge, at a pitch of 81 um.
 
+Three ADC data pads miss the edge that the interface gives them. The
+``adc_data`` pins belong in the south half of the west edge, but
+``adc_data[21]`` to ``adc_data[23]`` are centred at y = 2,143, 2,224 and
+2,305 um, north of the edge's middle at 2,122.47 um (run E1, read on a
+rebuild of its layout). The board
+must route these three bits to the pads where they stand.
+
 The chip has two supply domains. The core supply feeds the standard
 cells, SRAMs and lanes, and the IO supply feeds the pad drivers and
 receivers. The following table gives the supply pads of the R9 database,
@@ -134,18 +141,28 @@ core        the lanes raise ``in_ready`` within 8 cycles; no gate arrives
             until a pulse starts
 link        idle words (data 0, both frame bits 0) on every ``link_clk``
             cycle
-SPI         armed once ``spi_cs_n`` is high; a transaction in progress when
-            ``rst_n`` rises is ignored
+SPI         serves a transaction whose ``spi_sclk`` rising edges all follow
+            the rise of ``rst_n``, as below
 registers   reset values of the interface, section 6
 ==========  ===================================================================
 
-The first SPI transaction after ``rst_n`` rises is served in full.
-Consecutive writes need ``spi_cs_n`` high for at least 100 ns between
-them. A soft reset of the adc, core or link domain (``CONTROL`` bits 4 to
-6) holds that domain while the bit is 1 and keeps the configuration. The
-first SPI access and the first pulse that reach the link whole after
-``rst_n`` or after each soft reset are given in the table of the
-specification, section 5.2, counted in clock edges from the release.
+An SPI transaction is served if every one of its ``spi_sclk`` rising
+edges follows the rise of ``rst_n``, whether ``spi_cs_n`` fell before
+``rst_n`` went low or while it was low. Any low level on ``rst_n`` after the
+first rising edge of a transaction disarms the target until ``spi_cs_n``
+rises, whether or not an edge finds ``rst_n`` low, and so does an edge that
+finds ``rst_n`` low. A pulse on ``rst_n`` after ``spi_cs_n`` falls and
+before the first rising edge leaves the target armed, and the transaction
+is served. Consecutive writes need ``spi_cs_n`` high for at least 100 ns
+between them.
+
+A soft reset of the adc, core or link domain (``CONTROL`` bits 4 to 6)
+holds that domain while the bit is 1 and keeps the configuration. Unlike
+``rst_n`` it is not asserted asynchronously. It takes hold and is released
+right after an edge of its domain's clock. Where each soft reset takes hold,
+the first SPI access and the first pulse that reach the link whole after
+``rst_n`` or after each soft reset are given in the tables of the
+specification, section 5.2, counted in clock edges from the write.
 
 ``DROPPED`` across a soft reset changed in release 1.1 (ECO 1):
 
@@ -211,6 +228,16 @@ fast      +2.943          +0.261          +2.946          +0.261
 
 The setup margin at the slow corner is the smallest of the chip
 (section 7).
+
+The link clock tree misses its targets of 3.5 ns insertion and 0.5 ns
+skew (specification, section 9). Counted from the ``adc_clk`` pad with
+the DDR cells' registers and the forwarded clock's mux, it reaches
+4.264 ns insertion and 1.615 ns skew at the slow corner, and 1.004 ns and
+0.641 ns of skew at the typical and fast corners, from ``make top-trees``
+on a rebuild of the layout of run E1. The select
+trim delays those sinks on purpose, to place the link data inside the
+receiver's window. The margins above are timed through the same trim, so
+they already include its delay.
 
 4.3 SPI
 -------
@@ -353,13 +380,20 @@ note:
 7. Known limits
 ===============
 
-The chip is signed off, and every target of the project is met. The
-following table lists the thin margins and the items left open, each with
-its figure and run.
+The chip is signed off, but two targets of the project are missed: the
+south half of the west edge for every ADC data pad (section 2) and the
+insertion and skew of the link clock tree (section 4.2). Meeting either
+needs a new chip floorplan or clock structure. The following table lists
+the misses, the thin margins and the items left open, each with its
+figure and run.
 
 ======================================  ==============================  =====  ==========================================
 Item                                    Figure                          Run    Note
 ======================================  ==============================  =====  ==========================================
+ADC data pads, west edge, south half    21 of 24, ``adc_data[21]`` to   E1     missed target, centres 20.5 to 182.5 um
+                                        ``adc_data[23]`` north                 north of the middle of the west edge
+Link clock insertion and skew, slow     4.264 ns, 1.615 ns              E1     missed target, the DDR cells and the
+                                                                               forwarded clock's mux counted
 Link output setup, slow                 +0.034 ns (``link_frame``)      E1     smallest margin of the chip, 0.009 ns
                                                                                less than in R9; the nine chains still
                                                                                differ by 0.145 ns at slow in R9

@@ -79,7 +79,7 @@ Pin                 Dir    Bits   Edge                     Meaning
 ==================  =====  =====  =======================  =============================================
 ``core_clk``        in     1      east, southernmost       core clock, 115 MHz
 ``adc_clk``         in     1      west, south half         ADC clock, 50 MHz
-``adc_data``        in     24     west                     DDR samples, section 3
+``adc_data``        in     24     west, south half         DDR samples, section 3
 ``pulse_trig``      out    1      west, north half         laser trigger, on ``adc_clk``
 ``link_clk``        out    1      north, west half         forwarded clock, ``adc_clk`` divided by 1
 ``link_data``       out    8      north, west half         DDR phase words, section 4
@@ -98,8 +98,11 @@ Pin                 Dir    Bits   Edge                     Meaning
 ==================  =====  =====  =======================  =============================================
 
 The ADC pads take the 25 west slots nearest the southwest corner, with
-``adc_clk`` thirteenth from the south. At the die height of 4,244.94 um the
-three highest ``adc_data`` pads lie just north of the edge's middle.
+``adc_clk`` thirteenth from the south. Three ``adc_data`` pads miss the
+south half that the table gives. At the die height of 4,244.94 um the
+middle of the west edge lies at y = 2,122.47 um, and ``adc_data[21]`` to
+``adc_data[23]`` are centred north of it, at 2,143, 2,224 and 2,305 um in
+run E1. The other 21 pads and ``adc_clk`` lie in the south half.
 
 3. ADC interface
 ================
@@ -108,12 +111,12 @@ The ADC launches data on both edges of ``adc_clk``, valid from 4.5 ns after
 an edge to 1.0 ns after the next. The chip captures each half on the
 opposite edge.
 
-==========================  ====================  ====================
-Half                        ``adc_data[11:0]``    ``adc_data[23:12]``
-==========================  ====================  ====================
-launched after rising edge  ``xi``                ``xq``
-launched after falling edge ``yi``                ``yq``
-==========================  ====================  ====================
+===========================  ====================  ====================
+Half                         ``adc_data[11:0]``    ``adc_data[23:12]``
+===========================  ====================  ====================
+launched after rising edge   ``xi``                ``xq``
+launched after falling edge  ``yi``                ``yq``
+===========================  ====================  ====================
 
 The rising-edge half and the falling-edge half that follows it form one
 sample. Gate ``g`` of a pulse is the sample whose first half is launched after
@@ -139,8 +142,10 @@ Half                        ``link_data[7:0]``   ``link_frame``
 A valid word is the differential phase ``D`` of one gate (specification,
 section 4.5). Within a pulse the words of gates 0 to ``GATE_COUNT - 1``
 follow in gate order, one per cycle without a gap. Between pulses the link
-sends idle words: data 0, both frame bits 0. While the link domain is in
-reset it sends idle words.
+sends idle words: data 0, both frame bits 0. When a link soft reset takes
+hold, the word on the pins is finished, and idle words follow while the
+link domain is in reset. The pins change only at the ``link_clk`` edges
+across every soft reset.
 
 5. SPI
 ======
@@ -163,10 +168,16 @@ A write takes effect when its sixteenth data bit has been sampled. A
 transaction cut short by ``spi_cs_n`` rising before that bit writes nothing.
 Extra bits after byte 2 of a write or byte 3 of a read are ignored. The
 first transaction after ``rst_n`` rises, or after a cut-short transaction,
-is served in full. A transaction is served only if all of its ``spi_sclk``
-rising edges follow the rise of ``rst_n``, so one in progress when ``rst_n``
-rises is ignored. Consecutive writes need ``spi_cs_n`` high for at least
-100 ns between them.
+is served in full. A transaction is served if every one of its
+``spi_sclk`` rising edges follows the rise of ``rst_n``, whether
+``spi_cs_n`` fell before ``rst_n`` went low or while it was low. Any low
+level on ``rst_n`` after the first rising edge of a transaction disarms the
+target until ``spi_cs_n`` rises, whether or not an edge finds ``rst_n`` low,
+and so does an edge that finds ``rst_n`` low. Nothing more of that
+transaction is decoded and ``spi_miso`` stays 0. A pulse on ``rst_n`` after
+``spi_cs_n`` falls and before the first rising edge leaves the target armed,
+and the transaction is served. Consecutive writes need ``spi_cs_n`` high for
+at least 100 ns between them.
 
 6. Registers
 ============
@@ -182,7 +193,7 @@ Address   Name              Access  Reset      Fields
 0x01      ``CONTROL``       RW      0x0000     [0] run, [1] clear (reads 0), [4] adc reset,
                                                [5] core reset, [6] link reset
 0x02      ``PULSE_PERIOD``  RW      4166       ``adc_clk`` cycles per pulse, at least 32
-0x03      ``GATE_DELAY``    RW      16         cycles from pulse start to gate 0
+0x03      ``GATE_DELAY``    RW      16         cycles from pulse start to gate 0, at least 2
 0x04      ``GATE_COUNT``    RW      4096       [12:0] gates per pulse, 1 to 4,096
 0x05      ``GAUGE``         RW      8          [5:0] gauge length G, 1 to 32
 0x06      ``ALPHA``         RW      4          [2:0] coherency averaging shift
@@ -191,13 +202,34 @@ Address   Name              Access  Reset      Fields
 ========  ================  ======  =========  ===================================================
 
 A write of a value outside a field's range is stored clamped to it
-(``PULSE_PERIOD`` below 32 reads 32, ``GATE_COUNT`` of 0 reads 1 and above
-4,096 reads 4,096, ``GAUGE`` of 0 reads 1 and above 32 reads 32).
+(``PULSE_PERIOD`` below 32 reads 32, ``GATE_DELAY`` below 2 reads 2,
+``GATE_COUNT`` of 0 reads 1 and above 4,096 reads 4,096, ``GAUGE`` of 0
+reads 1 and above 32 reads 32).
 
-Writing 1 to ``CONTROL.clear`` sets ``seeded`` to 0 at the next pulse start
-in the core domain (specification, section 4.4), so every gate of that pulse
-starts from its own sample. A
-soft-reset bit holds its domain in reset while it is 1. ``DROPPED`` is
+Writing 1 to ``CONTROL.clear`` sets ``seeded`` to 0 for the first pulse
+that it reaches in the core domain (section 7 and specification, section
+4.4), so every gate of that pulse starts from its own sample. A
+soft-reset bit holds its domain in reset while it is 1.
+
+``STATUS`` shows each domain's reset as applied, not the ``CONTROL`` bit.
+The core bit is the core domain's reset itself, and the adc and link bits
+are their domains' resets seen through a two-stage synchronizer in the core
+domain. The register file takes a write of ``CONTROL`` at the third rising
+edge of ``core_clk`` after the ``spi_sclk`` edge that samples its last data
+bit. Counted in ``core_clk`` cycles from that edge, the following table
+gives when each ``STATUS`` bit follows its soft-reset bit. The figures are
+those of the RTL. In silicon each synchronizer on the way can take its
+change one edge later.
+
+===================  =======  =======
+``STATUS`` bit       Set      Cleared
+===================  =======  =======
+[0] adc in reset     4 to 6   4 to 6
+[1] core in reset    0        2
+[2] link in reset    4 to 6   4 to 6
+===================  =======  =======
+
+``DROPPED`` is
 the sum of the drop counts of ``sample_fifo`` and ``elastic_buffer`` and is
 cleared by ``rst_n`` only. It counts a sample or phase only when the buffer
 is full and its write side is open, so a soft reset of any domain adds no
@@ -212,8 +244,9 @@ register, memory word or resource.
 ==================================================  =====================================================
 Case                                                Outcome
 ==================================================  =====================================================
-SPI write of a configuration register mid-pulse     the running pulse keeps its values; the new value
-                                                    applies from the next pulse start in its domain
+SPI write of a configuration register mid-pulse     the running pulse keeps its values, and the new
+                                                    value applies from the first pulse past the point
+                                                    that the table below gives
 Two SPI writes to one register before a pulse       the later write wins
 start
 SPI read of ``DROPPED`` while it counts             returns the value before or after the increment,
@@ -222,11 +255,41 @@ SPI read of ``DROPPED`` while it counts             returns the value before or 
                                                     next pulse carries the first-pulse flag
 Read and write of one lane SRAM word                never in one cycle; a gate's state is written back
                                                     before its next pulse reads it
-Soft reset of one domain during traffic             both FIFOs on its boundary are emptied, traffic
-                                                    restarts at the next pulse start, configuration is
-                                                    kept
+Soft reset of one domain during traffic             on each FIFO on its boundary the side in reset
+                                                    stops at once and the other side goes on until it
+                                                    has synchronized the flush, and entries left then
+                                                    are discarded (specification, section 5.2). After
+                                                    an adc reset every sample already written is still
+                                                    dealt. Traffic restarts at the next pulse start,
+                                                    and configuration is kept
 Soft reset and SPI write to the same ``CONTROL``    the write is taken in full; the reset follows the
                                                     new value of the bit
 Drop counted on the adc side and on the core side   both increments count, in either order
 in one cycle
 ==================================================  =====================================================
+
+The register file takes a write at the third rising edge of ``core_clk``
+after the ``spi_sclk`` edge that samples its last data bit. Counted from
+that edge, the following table gives the first pulse to which each setting
+applies. The figures are read from the RTL.
+
+=============================  ==============================================================
+Setting                        First pulse to use the new value
+=============================  ==============================================================
+``PULSE_PERIOD``,              the first that starts at the fourth rising edge of ``adc_clk``
+``GATE_DELAY``,                or later, because the pulse timer loads these through its
+``GATE_COUNT``, ``run``        toggle synchronizer at the third
+``ALPHA``                      the first whose gate 0 the distributor takes at the next
+                               ``core_clk`` edge or later
+``CONTROL.clear``              the first whose gate 0 the distributor takes at the second
+                               ``core_clk`` edge or later
+``GAUGE``                      the first whose gate 0 the gauge takes at the next ``core_clk``
+                               edge or later
+=============================  ==============================================================
+
+The distributor takes gate 0 at the fourth ``core_clk`` edge after the
+``adc_clk`` edge ``GATE_DELAY + 2`` of its pulse, and the gauge takes it 38
+to 45 ``core_clk`` cycles after the distributor. A write that lands closer
+to a pulse than these points applies to the next pulse. In silicon a
+synchronizer can take its change one edge late, so a write that lands
+within one edge of a point applies to that pulse or the next.

@@ -186,11 +186,29 @@ The angle table ``A[i] = round(atan(2**-i) * 65536 / (2*pi))`` is:
 
    8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0
 
-Note that the CORDIC works on the integer ``p`` without guard bits. For
-``|p|`` above about 16,000 the phase is within 2 LSB, and at ``|p|`` near
-1,000 it reads up to 12 LSB high, because the last iterations shift ``x``
-to 0. A unit vector of 511 and a sample of 32 counts already give
-``|p|`` of 16,000, so only faded gates see the larger error.
+Note that the CORDIC works on the integer ``p`` without guard bits. The
+shifts of the last iterations drop the low bits of ``x`` and ``y``, so the
+error grows as ``|p|`` falls, in both directions. The following table gives
+the lowest and highest error of the phase against the exact angle (atan2),
+in LSB, over every integer ``p`` in each ring, as computed by
+``model/cordic_error.py``.
+
+==================  =======  =======
+``|p|``             Lowest   Highest
+==================  =======  =======
+900 to 1,100        -47.5    +55.4
+1,900 to 2,100      -20.4    +23.0
+3,900 to 4,100      -10.8    +12.9
+7,900 to 8,100      -6.1     +7.2
+16,000 to 20,000    -4.6     +5.0
+32,000 to 32,500    -3.8     +4.0
+64,000 to 64,250    -3.7     +3.7
+==================  =======  =======
+
+For large ``|p|`` the error tends to 3.64 LSB either way, and the rounding
+of the angle table alone accounts for up to 3.36 LSB of it. A unit vector
+of 511 and a sample of 32 counts already give ``|p|`` of 16,000, so only
+faded gates see the larger errors.
 
 3.5 Unwrapping
 --------------
@@ -232,11 +250,13 @@ and then the read data is not used.
 ----------------
 
 ``pulse_timer`` runs on ``adc_clk``. While ``CONTROL.run`` is set it starts
-a pulse every ``PULSE_PERIOD`` cycles, or 32 cycles after the end of the
-gate window if that is later. The 32 cycles keep gate ``g`` of one pulse at
-least 73 core cycles from gate ``g`` of the next whatever ``GATE_DELAY``
-does between them, so a lane never reads a gate's state before the previous
-pulse has written it back. ``pulse_trig`` is high for the first 8 cycles of each pulse.
+a pulse ``PULSE_PERIOD`` cycles after the previous start, or
+``GATE_DELAY + GATE_COUNT + 32`` cycles after it if that is later, with the
+values that the previous pulse started with. The 32 cycles keep gate ``g``
+of one pulse at least 73 core cycles from gate ``g`` of the next whatever
+``GATE_DELAY`` does between them, so a lane never reads a gate's state
+before the previous pulse has written it back. ``pulse_trig`` is high for
+the first 8 cycles of each pulse.
 Gate ``g`` of the pulse is the sample whose capture cycle is
 ``GATE_DELAY + g`` cycles after the pulse's first cycle, for ``g`` from 0
 to ``GATE_COUNT - 1``. Samples outside the gate window are discarded.
@@ -246,8 +266,16 @@ after which ``pulse_trig`` goes high. Gate ``g`` is formed by the half that
 the ADC launches after rising edge ``GATE_DELAY + g`` (``xi``, ``xq``) and
 the half launched after the falling edge that follows it (``yi``, ``yq``).
 ``GATE_DELAY`` is therefore at least 2.
-``PULSE_PERIOD``, ``GATE_DELAY`` and ``GATE_COUNT`` take effect at the next
-pulse start. A pulse starts only in a cycle in which ``run`` is set.
+
+``PULSE_PERIOD``, ``GATE_DELAY``, ``GATE_COUNT`` and ``run`` reach the pulse
+timer behind a synchronized toggle. The register file takes a write at the
+third rising edge of ``core_clk`` after the ``spi_sclk`` edge that samples
+its last data bit. Counting the first rising edge of ``adc_clk`` after that
+as edge 1, the timer loads the new values at edge 3, and a pulse that
+starts at edge 4 or later uses them, in silicon possibly one edge later. A
+pulse that has started keeps its values. The first pulse after ``run`` is
+set starts at edge 4, or when the previous pulse's period and window have
+passed if that is later.
 
 4.2 ADC capture
 ---------------
@@ -286,7 +314,8 @@ The distributor keeps ``seeded``, the number of gates seeded since the last
 clear. A gate ``g`` carries the first-pulse flag whenever ``g >= seeded``,
 in any pulse, and ``seeded`` becomes ``g + 1`` when gate ``g = seeded`` is
 dealt. ``seeded`` is cleared by the core soft reset, by ``rst_n``, and by
-``CONTROL.clear`` at the next pulse start in the core domain. A gate count raised later, or a pulse cut short by a
+``CONTROL.clear`` at the start of the first pulse whose gate 0 it reaches
+(section 4.1). A gate count raised later, or a pulse cut short by a
 reset, therefore never reads an unwritten SRAM word as state.
 
 4.5 Reorder merge and gauge
@@ -353,6 +382,37 @@ gaps, or not at all, and the receiver finds the next pulse by its gate-0
 frame bit. The DDR format at the pins is given in the interface
 specification, section 4.
 
+A whole pulse leaves one word per cycle, as fast as its gates arrive, so
+every gate of it waits equally long. The ``link_clk`` cycle that carries
+gate ``g`` opens at most 52 ``adc_clk`` cycles after rising edge
+``GATE_DELAY + g`` in the RTL, and at most 53 in silicon, where the read
+side's synchronizer can take the write pointer one edge late. The bound is
+set by gate 23, whose word completes the eight that start a pulse. A pulse
+of fewer than 24 gates starts when its last word is buffered, which is
+sooner. The following table derives the bound in ``adc_clk`` cycles after
+gate 23's rising edge, with ``core_clk`` cycles of 0.435.
+
+==============================  ======  ===============================================
+Step                            Latest  Derivation
+==============================  ======  ===============================================
+Written to ``sample_fifo``      2       captured at the falling and the next rising
+                                        edge, written at the rising edge after that
+Taken by the distributor        3.74    fourth ``core_clk`` edge after the write
+Accepted by lane 3              6.78    up to 7 cycles to the lane's slot 0
+Result out of the lane          21.56   34 cycles (section 6.4)
+Written to ``elastic_buffer``   25.04   8 cycles through merge, gauge and packing
+Pointer seen by the framer      27      second ``adc_clk`` edge after the write, through
+                                        the two synchronizer stages
+Entry registered for the link   28      the framer's start rule holds, one edge
+Link cycle opens                29      the DDR cells show the word after the next
+                                        rising edge
+==============================  ======  ===============================================
+
+The chip testbench's reset_link run measures 51 cycles for gate 0 of its
+first pulse. It prints 1,032.5 ns from the launch of gate 0, 2.5 ns after
+its edge, to the receiver's sample of the word, 15 ns after its link cycle
+opens.
+
 5. Clocks, resets and crossings
 ===============================
 
@@ -380,10 +440,15 @@ Two modes are timed. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 5.2 Resets
 ----------
 
-``rst_n`` is asserted asynchronously and released through one synchronizer
-per domain. The register file holds a soft reset for each of the adc, core
-and link domains (``CONTROL``). The following table gives what each reset
-covers.
+``rst_n`` is the only reset that is asserted asynchronously. It clears every
+domain at once and is released through a two-stage synchronizer per domain.
+The register file holds a soft reset for each of the adc, core and link
+domains (``CONTROL``), each a ``core_clk`` register. The core soft reset
+clears the core synchronizer, so it takes hold at the ``core_clk`` edge at
+which the register file sets it. The adc and link soft resets pass both
+stages of their domain's synchronizer, so the domain's reset (``adc_rst_n``,
+``link_rst_n``) falls and rises only right after a rising edge of
+``adc_clk``. The following table gives what each reset covers.
 
 ======================  ===================================================================
 Reset                   Registers reset
@@ -392,15 +457,27 @@ Reset                   Registers reset
 adc soft reset          ``adc_capture``, ``pulse_timer``, write side of ``sample_fifo``
 core soft reset         distributor, lanes, reorder, gauge, read side of ``sample_fifo``,
                         write side of ``elastic_buffer``
-link soft reset         read side of ``elastic_buffer``, ``link_framer``
+link soft reset         read side of ``elastic_buffer``, ``link_framer`` except its DDR output
+                        cells
 SPI reset               ``spi_target`` shift state, while ``rst_n`` is low,
                         ``spi_cs_n`` is high or the target is not armed
 ======================  ===================================================================
 
-An SPI transaction is decoded only if none of its ``spi_sclk`` rising
-edges finds ``rst_n`` low. An edge that finds ``rst_n`` low disarms the
-target until ``spi_cs_n`` rises, so a transaction that is in progress when
-``rst_n`` rises is ignored rather than decoded from its middle. The register
+``pulse_trig`` is cleared at once only by ``rst_n``. The adc soft reset ends
+it at the ``adc_clk`` edge after the reset takes hold. The DDR output cells
+of the link are reset by ``rst_n`` only, so when a link soft reset takes
+hold the word on the pins is finished and idle words follow.
+
+An SPI transaction is served if every one of its ``spi_sclk`` rising edges
+follows the rise of ``rst_n``, whether ``spi_cs_n`` fell before ``rst_n``
+went low or while it was low. Any low level on ``rst_n`` after the first
+rising edge of a transaction disarms the target until ``spi_cs_n`` rises,
+whether or not an edge finds ``rst_n`` low, and so does an edge that finds
+``rst_n`` low. Nothing more of that transaction is decoded and ``spi_miso``
+stays 0, so the rest of a transaction that ``rst_n`` cut is never decoded as
+a new one. A pulse on ``rst_n`` after ``spi_cs_n`` falls and before the
+first rising edge leaves the target armed, because nothing of the
+transaction has been clocked, and the transaction is served. The register
 file, the soft-reset bits themselves and the core side of the SPI handshake
 are reset by ``rst_n`` only, so configuration survives every soft reset and
 a soft-reset command is never replayed.
@@ -421,14 +498,24 @@ side stays open until it has synchronized the flush request (three write
 clock edges in the RTL, four in silicon). A buffer that is within that many
 entries of full at the assertion can fill in those cycles, and the samples or
 words then lost are real drops and are counted.
+A write side stops writing when its reset is asserted, and the read side
+goes on reading until it has synchronized the flush request. After an adc
+soft reset the last sample enters ``sample_fifo`` at the edge at which the
+reset takes hold, and none is written from the next ``adc_clk`` edge on
+(pin edge 3 to 5 of the setting write as counted below, up to 6 in
+silicon). The core deals every sample written up to then, so a pulse that
+the reset cut reaches the lanes and the link with all the gates captured
+before that edge. In silicon the last of them can be lost, if its write
+pointer is synchronized one edge after the flush request. Entries that a
+read side has not taken when it closes are discarded.
 Traffic then restarts at the next pulse start. The adc and link sides
 reload their configuration when they leave reset.
 
 Release timing is counted in rising clock edges. Edge 0 of a domain is
 the first edge of its clock after the reset is withdrawn, that is after
 ``rst_n`` rises or after the register file clears the soft-reset bit. The
-register file clears the bit at the third rising edge of ``core_clk`` after
-the ``spi_sclk`` edge that samples the last data bit of the write. The
+register file sets or clears the bit at the third rising edge of ``core_clk``
+after the ``spi_sclk`` edge that samples the last data bit of the write. The
 synchronizer of the domain rises after edge 1, so its logic is first
 clocked at edge 2. A port accepts from cycle n when a transfer offered in
 the cycle that follows edge n is taken at edge n + 1.
@@ -447,8 +534,9 @@ Ports that a reset does not reach are not listed.
 ===============  =============================  ==========================================================
 Reset            Port                           First accepting cycle
 ===============  =============================  ==========================================================
-``rst_n``        SPI                            the first transaction whose first ``spi_sclk`` rising edge
-                                                follows the rise of ``rst_n``
+``rst_n``        SPI                            the first transaction all of whose ``spi_sclk`` rising
+                                                edges follow the rise of ``rst_n``, whether ``spi_cs_n``
+                                                fell before ``rst_n`` went low or while it was low
 ``rst_n``        lane ``in_valid``              core 2
 ``rst_n``        ADC samples, buffer            both FIFOs are open before a write can set ``CONTROL.run``
 adc soft reset   pulse start                    adc 3, when ``CONTROL.run`` is set
@@ -465,16 +553,35 @@ finds its ``rst_n`` high. ``in_ready`` is low up to that edge, so a gate
 offered before it is ignored, and a gate offered in cycle 0 is taken at
 edge 1.
 
-A pulse that starts after a reset is asserted either arrives at the link
-whole or not at all, never in part. Only the pulses already started when a
-reset is asserted may be cut, as section 4.7 allows. After the release,
-the first pulse that must arrive whole depends on when its gate 0 is
-launched at the ADC (section 4.1). For a soft reset, pin edge 1 is the first rising edge of
-``adc_clk`` after the ``spi_sclk`` edge that samples the last data bit of
-the releasing write, and pin edge k is the edge k - 1 cycles later, also
-for k of 0 or less. The pin edges hold for ``core_clk`` at its period of
-section 5.1 and any phase between the clocks. The following table gives the
-first pulse that must arrive whole for each reset.
+For a soft reset, pin edge 1 is the first rising edge of ``adc_clk`` after
+the ``spi_sclk`` edge that samples the last data bit of the write that sets
+or clears the bit, and pin edge k is the edge k - 1 cycles later, also for
+k of 0 or less. The pin edges hold for ``core_clk`` at its period of
+section 5.1 and any phase between the clocks.
+
+A soft reset takes hold when its domain's reset falls. A pulse has started
+once ``pulse_trig`` has risen for it, at its edge 0 (section 4.1). Only the
+pulses started before a reset takes hold may be cut, as section 4.7 allows,
+and a pulse that starts later arrives at the link whole or not at all, never
+in part. The following table gives, in pin edges of the setting write, where
+each soft reset takes hold and which pulses have started before it.
+
+===============  ===================================================  ================================
+Reset            Takes hold                                           Pulses started before it
+===============  ===================================================  ================================
+adc soft reset   right after pin edge 2, 3 or 4, in silicon up to 5   edge 0 at that edge or earlier
+core soft reset  at the ``core_clk`` edge that sets the bit, after    edge 0 before that ``core_clk``
+                 pin edge 0 and before pin edge 3                     edge
+link soft reset  right after pin edge 2, 3 or 4, in silicon up to 5   edge 0 at that edge or earlier
+===============  ===================================================  ================================
+
+A pulse that starts at the edge at which the adc soft reset takes hold
+therefore has a trigger of one cycle.
+
+After the release, the first pulse that must arrive whole depends on when
+its gate 0 is launched at the ADC (section 4.1). The following table gives
+it for each reset and for every set of soft resets that one write can
+release.
 
 =====================  ===========================================================================
 Reset                  First pulse that must arrive whole
@@ -487,12 +594,25 @@ core soft reset        the first pulse whose gate 0 is launched at pin edge 7 or
 link soft reset        the first pulse whose gate 0 is launched at pin edge -12 or later, while one
                        launched at pin edge -17 to -13 arrives whole or not at all, and an earlier
                        one never
+adc and link           as the adc soft reset alone
+core and link          as the core soft reset alone
+adc and core, with or  the first pulse, started at adc 3, if ``GATE_DELAY`` is 5 or more, which
+without link           with 4 arrives whole or not at all, and with 3 or less never
 =====================  ===========================================================================
 
 Gate 0 of a pulse reaches the buffer 44 to 51 ``core_clk`` cycles after
 the first ``core_clk`` edge that follows its write into ``sample_fifo``,
 depending on the wait for the slot of lane 0. A pulse launched before the
 releasing write of a link reset can therefore still arrive whole.
+
+A pulse that does not arrive after the release of an adc or core soft
+reset, alone or with others, is discarded by ``sample_fifo`` and never
+reaches the lanes. While the link domain alone is in reset, and after its
+release, the lanes process every pulse, also one that ``elastic_buffer``
+then discards, so each gate's state includes that pulse as if it had
+arrived. A pulse that an adc soft reset cut updates the state of the gates
+dealt before the cut, and the later gates keep the state that the pulse
+before left.
 
 5.3 Crossings
 -------------
@@ -508,7 +628,10 @@ SPI command to core               SPI registers held, qualified by a synchronize
 Core read data to SPI             holding register loaded during the dummy byte
 Core configuration to adc, link   held registers loaded after a synchronized toggle
 Drop count to core                Gray-coded counter, two-stage synchronizers
-``rst_n``                         asynchronous assert, synchronous release per domain
+``rst_n``                         asynchronous assert, release through a two-stage
+                                  synchronizer per domain
+adc and link soft resets          assert and release through both stages of the
+                                  domain's reset synchronizer
 ================================  ====================================================
 
 5.4 Timing exceptions
@@ -638,6 +761,16 @@ branch stays in the southwest corner. The link branch runs as a trunk to the
 northwest and clocks the buffer read side, the framer and the DDR output
 cells, so the capture tree stays small. No data path joins the two
 branches.
+
+Insertion is counted from the clock's pad to each sink, and a lane clock
+pin counts with the lane's own insertion. The link tree counts every sink
+of the link branch, and so includes the DDR cells' registers and the
+select pin of the forwarded clock's mux behind the select trim. The trim
+and the select tree behind it hold those sinks 1.1 to 1.6 ns behind the
+rest of the branch at the slow corner, on purpose (below, and section
+9.1), so the link tree misses both of its targets. In run E1 it reaches
+4.264 ns insertion and 1.615 ns skew at the slow corner. Meeting them
+needs another link clock structure.
 
 Both DDR interfaces need a planned offset between clock and data. Each
 ``adc_data`` input passes a delay chain of about the capture tree's
@@ -799,6 +932,13 @@ ebf91a1  both FIFOs' write sides keep their     failing restart tests: a core so
          their published Gray pointers          cases of the chip bench on release 1.0: a core or
          through a read-side soft reset, until  link soft reset let the write side count a drop
          the flush is acknowledged              that never happened (section 5.2)
+16f701a  ECO 2: the adc and link soft resets    failing cases of the chip bench on release 1.1: a
+         pass both stages of their domain's     link soft reset changed the link pins between
+         reset synchronizer, the trigger ends   their edges and sent a valid word with a low byte
+         at an edge, the link DDR cells are     of 0, an adc soft reset cut ``pulse_trig``
+         reset by ``rst_n`` only, and a low     between ``adc_clk`` edges, and an ``rst_n`` pulse
+         ``rst_n`` after a frame's first edge   between two ``spi_sclk`` edges let the rest of the
+         disarms the SPI frame                  transaction be decoded as a new one (section 5.2)
 =======  =====================================  ====================================================
 
 None of the changes touches the lane. Release 1.0 is commit 9db25d3, which
@@ -810,8 +950,11 @@ on the released sources (``eco/rtl.patch``, with its bench cases in
 ``eco/bench.patch``), applied to a copy in the build folder, synthesized
 with the released settings, and placed into the routed chip database of
 release 1.0 by a scripted stage that copies only the changed registers'
-input cones. ``make signoff`` builds release 1.0 and then the ECO, and
-signs off both.
+input cones. ECO 2 is built the same way, as a further patch
+(``eco/eco2/rtl.patch`` and ``eco/eco2/bench.patch``) on the copy that
+holds ECO 1, placed into the routed chip of ECO 1. ``make signoff`` builds
+release 1.0 and ECO 1 to their routed databases and signs off ECO 2 on
+them.
 
 The lane outline is fixed at freeze from the standard-cell area at
 placement, so that the cells fill 52% of the rows that remain after the

@@ -368,8 +368,8 @@ def selftest():
         print(f"{'ok  ' if good else 'FAIL'} {name:42s} {value}")
 
     # CORDIC
-    # Inputs near 1000 come out up to 12 LSB high. The shifted x is 0 in the
-    # last iterations, and y = 0 then takes the positive branch every time.
+    # cordic(1000, 0) comes out 12 LSB high. The shifted x is 0 in the last
+    # iterations, and y = 0 then takes the positive branch every time.
     expect("cordic(1000, 0)", cordic(1000, 0), 12)
     expect("cordic(0, 1000)", cordic(0, 1000), 16392)
     expect("cordic(-1000, 0)", cordic(-1000, 0), 32780)

@@ -5,6 +5,7 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/orbit_das/libraries.tcl
 source $root_dir/flow/orbit_das/plan.tcl
+source $root_dir/scripts/pending.tcl
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -13,6 +14,8 @@ source $root_dir/flow/orbit_das/plan.tcl
 # is read here rather than copied, so the two cannot drift apart.
 set interface_doc   $root_dir/doc/interface.rst
 set limits_file     $root_dir/signoff/orbit_das.limits.toml
+set pending_file    $root_dir/signoff/pending
+set pending_key     top-floorplan-check
 set clock_pin       core_clk
 set lane_master     das_lane
 set lane_orient     R0
@@ -29,12 +32,21 @@ set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-set passed 0
-set failed 0
+# A failing item with a row in the pending list is a listed miss.
+set pending [pending_rows $pending_file $pending_key]
+set covered {}
+set passed  0
+set missed  0
+set failed  0
 proc judge {name ok detail} {
+    set row [expr {$ok ? -1 : [pending_cover $::pending $name]}]
     if {$ok} {
         incr ::passed
         puts [format "PASS  %-26s %s" $name $detail]
+    } elseif {$row >= 0} {
+        incr ::missed
+        lappend ::covered $row
+        puts [format "MISS  %-26s %s, listed as %s" $name $detail [lindex $::pending $row 0]]
     } else {
         incr ::failed
         puts [format "FAIL  %-26s %s" $name $detail]
@@ -247,7 +259,12 @@ foreach target $targets {
         if {$found ne $side} {
             lappend wrong $where
         } elseif {$half ne "" && [half_of $box $side] ne $half} {
-            lappend wrong "$where, [expr {[half_of $box $side] eq "middle" ? "across the middle" : "[half_of $box $side] half"}]"
+            set axis   [expr {$side in {west east} ? "y" : "x"}]
+            set scale  [$block getDbUnitsPerMicron]
+            set centre [expr {([$box ${axis}Min] + [$box ${axis}Max]) / 2.0 / $scale}]
+            set middle [expr {($axis eq "y" ? $centre_y : $centre_x) / $scale}]
+            set placed [expr {[half_of $box $side] eq "middle" ? "across the middle" : "[half_of $box $side] half"}]
+            lappend wrong [format "%s, %s, centre %s %.2f against the middle at %.2f" $where $placed $axis $centre $middle]
         } elseif {$end ne "" && [outermost $side $end] ne $pad} {
             lappend wrong "$where, [[outermost $side $end] getName] lies further $end"
         }
@@ -471,6 +488,14 @@ judge db/grid_layers [expr {$grid_top == $supply_level && [llength $strays] == 0
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
-puts "floorplan_check_top: $passed passed, $failed failed"
+foreach row [lsort -unique -integer $covered] {
+    puts [format "      %s  %s" [lindex $pending $row 0] [lindex $pending $row 2]]
+}
+foreach row [pending_stale $pending $covered] {
+    incr failed
+    puts [format "FAIL  %-26s listed in signoff/pending, but nothing under it fails" [lindex $row 0]]
+}
+
+puts "floorplan_check_top: $passed passed, $missed listed misses, $failed failed"
 puts "CHECK [expr {$failed > 0 ? "FAIL" : "PASS"}] floorplan_top"
 exit [expr {$failed > 0}]

@@ -16,19 +16,33 @@ gds   = "build/orbit_das_eco2/6_final.gds"
 [frozen]
 start  = "build/orbit_das_eco1/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be set from the ECO stage"
+except = [
+  "u_clock_reset.spi_reset_free$_DFF_PN0_",
+  "u_clock_reset.spi_started$_DFF_PN0_",
+  "u_clock_reset.u_link_chip_reset.stage[0]$_DFF_PN0_",
+  "u_clock_reset.u_link_chip_reset.stage[1]$_DFF_PN0_",
+  "u_clock_reset.u_adc_reset.stage[0]$_DFF_PN0__4752",
+  "u_clock_reset.u_link_reset.stage[0]$_DFF_PN0__4755",
+  "_10457_", "_10461_", "_15797_", "_15798_", "_15799_", "_15800_", "_15801_",
+  "_15802_", "place3743",
+]
+reason = "ECO 2 adds four registers, which the trees of their neighbours clock: the two SPI frame registers beside spi_disarmed and the pin-reset synchronizer of the link's DDR cells beside the link reset synchronizer. The other names are the tie cells that fed the first stage of the adc and link reset synchronizers, the gates that cleared both synchronizers from the soft-reset bits and the trigger's released next-state gates, and a buffer of the old link reset net, which the ECO stage removes once they drive nothing."
 
 # ---------------------------------------------------------------------------
 # Size of the change
 # ---------------------------------------------------------------------------
+# Set by the rule of ECO 1 from the synthesized patch (eco/cones.py): 173
+# cone cells and 4 new registers, with 10% on top for the buffers that the
+# stage adds (repair and hold buffers share it); the 184 cells of the
+# released cones that the new ones replace; no start cell moved; three nets
+# for each added cell.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 195
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 184
 
 [[goal]]
 figure = "cells_moved"
@@ -36,7 +50,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 585
 
 # ---------------------------------------------------------------------------
 # Faults

@@ -35,16 +35,25 @@ database, and CI passed on 8b0833a. The figures below come from L4 and
 E1. The runs
 are kept in `runs/README.rst`.
 
-Closed: every target in the table below, and the read-side drop count of
-release 1.0. ECO 1 added 551 cells (505 copied from the patched
-synthesis, 41 repair and 5 hold buffers), removed 164 released cells and
-moved none, and rerouted 1,115 nets, within the goals set from the
-synthesized patch before the stage ran. The one move that sign-off counts
+Closed: every target in the table below except the two marked as missed,
+and the read-side drop count of release 1.0. ECO 1 added 551 cells (505
+copied from the patched synthesis, 41 repair and 5 hold buffers), removed
+164 released cells and moved none, and rerouted 1,115 nets, within the
+goals set from the synthesized patch before the stage ran. The one move that sign-off counts
 is the name `u_elastic_buffer.rd_gray[9]`, which now belongs to a new
 register beside the released one.
 
 Open or thin:
 
+- Two targets are missed, and both stand in `signoff/pending` with their
+  figures. Three ADC data pads (`adc_data[21]` to `adc_data[23]`) lie
+  north of the middle of the west edge, outside its south half. With the
+  DDR cells' registers and the forwarded clock's mux counted, the link
+  clock tree reaches 4.264 ns insertion and 1.615 ns skew at the slow
+  corner, because the select trim delays those sinks on purpose to place
+  the link data in the receiver's window (specification, sections 9 and
+  9.1). Meeting either target needs a new chip floorplan or link clock
+  structure.
 - The link output window is the chip's smallest setup margin: +0.034 ns
   at the slow corner (`link_frame`), 0.009 ns less than in release 1.0.
   The ECO stage routes again the clock trunk nets whose routes pass near
@@ -94,14 +103,21 @@ figure names its run (`runs/README.rst`) and the commit it was measured on.
 | Link output window | 1.0 to 6.0 ns after each edge | setup +0.034 slow, hold +0.261 fast | E1 sign-off, c809279 |
 | Top hold buffers | at most 10% of cell area | 2.47% of 456,543 um2, every delay cell counted | E1, c809279 |
 | Core clock insertion, chip skew | 5.9 ns, 0.8 ns | 4.060 ns; 0.712 ns at slow (0.518 typical, 0.426 fast) | E1, c809279 |
-| ADC and link clock insertion | at most 3.5 ns | 2.035 and 2.889 ns at slow | E1, c809279 |
-| ADC and link clock skew | at most 0.5 ns | 0.179 and 0.240 ns at slow | E1, c809279 |
+| ADC capture clock, and link clock without its DDR cells, insertion | at most 3.5 ns | 2.035 and 2.889 ns at slow | E1, c809279 |
+| ADC capture clock, and link clock without its DDR cells, skew | at most 0.5 ns | 0.179 and 0.240 ns at slow | E1, c809279 |
+| Link clock with its DDR cells and forwarded clock's mux, insertion and skew | at most 3.5 ns, 0.5 ns | missed: 4.264 ns and 1.615 ns at slow; skew 1.004 ns typical, 0.641 ns fast | E1, c809279 (1) |
+| ADC data pads on the west edge, south half | all 24 | missed: 21 of 24, `adc_data[21]` to `adc_data[23]` centred at y = 2,143, 2,224 and 2,305 um against the middle at 2,122.47 um | E1, c809279 (1) |
 | Top IR drop | at most 2.0% | 1.137% VDD, 0.662% VSS | E1 sign-off, c809279 |
 | Top LVS | clean | clean (lane checked in its own run) | E1 sign-off, c809279 |
 | Top DRC | clean | clean, density included | E1 sign-off, c809279 |
 | Flat timing across both levels | met | setup +0.034 ns func slow; hold func +0.274 slow, +0.187 typical, +0.105 fast; shift fast +0.098 | E1 and L4, c809279 |
 | Antenna ratio, diode cells only (project check) | at most 200 (pad receiver gates 220) | no marker | E1, c809279 |
 | ECO size (goals set before the stage ran) | at most 555 added, 552 removed, 1 moved, 1,515 nets | 551 added, 164 removed, 1 moved (a name), 1,115 nets | E1 sign-off, c809279 |
+
+(1) The layout of E1, rebuilt from commit e6c26d3 (whose flow is that of
+c809279) and measured by the scripts of `make top-trees` and `make
+top-floorplan-check` as corrected after release 1.1. On the rebuild the
+tree script of release 1.1 gives every tree figure that E1 recorded.
 
 Sign-off verdicts and figures: `runs/signoff.csv` (recorded by the release
 builds: L3 and R9 for release 1.0, E1 for release 1.1).
@@ -162,3 +178,9 @@ Single stages can be run on their own, for example `make lane-place`,
 `make top-place`, `make top-trees` (insertion and skew of the chip's
 clock trees against their targets) and `make check-antenna-top` (antenna
 ratios of the chip's GDS with diode cells as the only protection).
+
+`make top-trees` and `make top-floorplan-check` print every item that
+fails. They pass only if each of those items is listed in
+`signoff/pending` under the check's name, as `top-trees/link` or
+`top-floorplan-check/pads/adc_data` (the name alone covers every item of
+the check), and they fail on a row under which nothing fails any more.
