@@ -143,7 +143,7 @@ signoff-top: signoff-lane top-gds
 # The chip of the latest release is ECO 2 on the routed databases of ECO 1
 # and release 1.0, which are built but not signed off again. The targets
 # after it sign off the earlier releases.
-signoff: signoff-lane check-scan-lane check-four-state-lane eco2-checks
+signoff: signoff-lane check-scan-lane check-four-state-lane eco2-checks eco2-fifo-enable
 
 signoff-release-1.0: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top
 

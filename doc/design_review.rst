@@ -265,6 +265,71 @@ covers it. Bench runs are named as in the testbench description (lane bench
      - low
      - None. It is counted only against a buffer that is really full.
      - Not covered
+   * - 26
+     - The adc and link soft resets cleared their domains between the
+       domains' clock edges, and an ``rst_n`` pulse that no ``spi_sclk``
+       edge saw restarted an SPI frame in its middle (release 1.1)
+     - A link soft reset sent a gate whose data is 0x00FA as a valid
+       0x0000 and changed ``link_data`` in the middle of a half; an adc
+       soft reset ended ``pulse_trig`` between ``adc_clk`` edges; a 7 ns
+       ``rst_n`` pulse between rising edges 23 and 24 of a 48-bit frame
+       let bits 24 to 47 write ``GATE_DELAY``
+     - high
+     - ECO 2: both soft resets pass both stages of their domain's reset
+       synchronizer, the trigger is ended by a soft reset only at an edge,
+       the link's DDR cells are reset by ``rst_n`` only, and a low
+       ``rst_n`` after a frame's first edge disarms the frame
+     - ``orbit_das_eco2`` spi, reset_adc and reset_link, and ``make
+       eco2-fifo-enable``, which fail on release 1.1
+   * - 27
+     - The new pin reset of the link's DDR cells is released from the link
+       branch to registers clocked behind the select trim
+     - After ``rst_n`` rises the reset reaches the DDR cells 0.3 to 0.7 ns
+       after the link branch's edge, which they see 0.55 to 1.31 ns later,
+       so removal can fail without wire delay
+     - medium
+     - None in the RTL, as in release 1.1, whose link reset took the same
+       path. The ECO stage's hold repair and the sign-off judge removal
+       with the routed wires.
+     - ``orbit_das_eco2`` sign-off, removal at every corner
+   * - 28
+     - The adc and link soft resets need a running ``adc_clk``
+     - With ``adc_clk`` stopped during a trigger, a write of ``CONTROL`` =
+       0x0011 leaves ``pulse_trig`` high and ``STATUS`` at 0 until the clock
+       runs again (release 1.1 cleared both at once)
+     - low
+     - Specification, section 5.2, and the integration notes now say that
+       only ``rst_n`` clears the adc and link domains without a clock, and
+       that ``STATUS`` shows whether a soft reset has taken hold
+     - Not covered: no bench run stops ``adc_clk``
+   * - 29
+     - An SPI edge shortly after the rise of ``rst_n`` can be decoded one
+       bit late
+     - ``rst_n`` reaches the SPI registers up to about 8 ns apart, so a
+       first rising edge less than that after the rise can find the frame
+       counter still in reset while the disarm registers are free
+     - low
+     - The interface, section 5, now asks the host for 25 ns from the rise
+       of ``rst_n`` to the next rising edge; the case was worked from the
+       RTL and is the same in release 1.1
+     - Not covered: it needs a timed gate-level run
+   * - 30
+     - A soft reset can shorten the laser trigger to whole cycles
+     - A soft reset that takes hold within the first 8 cycles of a pulse
+       ends ``pulse_trig`` after 1 to 7 cycles
+     - low
+     - Specification, sections 4.1 and 5.2, now give the shortened trigger
+     - ``orbit_das_eco2`` reset_adc (the trigger changes only at edges)
+   * - 31
+     - The word that the framer registers at the take-hold edge of a link
+       soft reset is not sent
+     - In every link reset the word on the pins finished, and the next
+       word, already read from the buffer, was cleared before the DDR cells
+       took it
+     - low
+     - None. Section 4.7 allows a cut pulse to be sent in part; section
+       5.2 now says which word is lost.
+     - ``orbit_das_eco2`` reset_link (whole or idle words only)
 
 2. Changes to the plan
 ======================
@@ -285,3 +350,10 @@ change and section 5.2 alone, with each reset worked through alone and
 together, during a flush, asserted again before a flush ended, and at every
 write-pointer phase around the one that reads a cleared pointer as full.
 That gave findings 22 to 25. Finding 21 is the fault that ECO 1 mends.
+
+ECO 2 (specification, section 5.2) was reviewed from the proposed RTL
+change, sections 4.1, 4.7 and 5 and the interface, with each reset worked
+through alone and together, at a pulse start, during the trigger and a
+flush, with ``rst_n`` pulses at every point of an SPI frame, in shift mode,
+and with the timing of the new reset and crossing paths. That gave
+findings 27 to 31. Finding 26 is the fault that ECO 2 mends.

@@ -153,13 +153,15 @@ first rising edge of a transaction disarms the target until ``spi_cs_n``
 rises, whether or not an edge finds ``rst_n`` low, and so does an edge that
 finds ``rst_n`` low. A pulse on ``rst_n`` after ``spi_cs_n`` falls and
 before the first rising edge leaves the target armed, and the transaction
-is served. Consecutive writes need ``spi_cs_n`` high for at least 100 ns
-between them.
+is served. The host must leave at least 25 ns from the rise of ``rst_n``
+to the next rising edge of ``spi_sclk``. Consecutive writes need
+``spi_cs_n`` high for at least 100 ns between them.
 
 A soft reset of the adc, core or link domain (``CONTROL`` bits 4 to 6)
 holds that domain while the bit is 1 and keeps the configuration. Unlike
 ``rst_n`` it is not asserted asynchronously. It takes hold and is released
-right after an edge of its domain's clock. Where each soft reset takes hold,
+right after an edge of its domain's clock, so the adc and link soft resets
+need a running ``adc_clk``. Where each soft reset takes hold,
 the first SPI access and the first pulse that reach the link whole after
 ``rst_n`` or after each soft reset are given in the tables of the
 specification, section 5.2, counted in clock edges from the write.

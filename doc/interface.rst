@@ -176,7 +176,9 @@ target until ``spi_cs_n`` rises, whether or not an edge finds ``rst_n`` low,
 and so does an edge that finds ``rst_n`` low. Nothing more of that
 transaction is decoded and ``spi_miso`` stays 0. A pulse on ``rst_n`` after
 ``spi_cs_n`` falls and before the first rising edge leaves the target armed,
-and the transaction is served. Consecutive writes need ``spi_cs_n`` high for
+and the transaction is served. The host must leave at least 25 ns from the
+rise of ``rst_n`` to the next rising edge of ``spi_sclk``, and a
+transaction with an edge closer to the rise is not defined. Consecutive writes need ``spi_cs_n`` high for
 at least 100 ns between them.
 
 6. Registers

@@ -256,7 +256,9 @@ values that the previous pulse started with. The 32 cycles keep gate ``g``
 of one pulse at least 73 core cycles from gate ``g`` of the next whatever
 ``GATE_DELAY`` does between them, so a lane never reads a gate's state
 before the previous pulse has written it back. ``pulse_trig`` is high for
-the first 8 cycles of each pulse.
+the first 8 cycles of each pulse, unless an adc soft reset ends it earlier
+at an ``adc_clk`` edge (section 5.2), which leaves a trigger of 1 to 7
+whole cycles.
 Gate ``g`` of the pulse is the sample whose capture cycle is
 ``GATE_DELAY + g`` cycles after the pulse's first cycle, for ``g`` from 0
 to ``GATE_COUNT - 1``. Samples outside the gate window are discarded.
@@ -440,15 +442,18 @@ Two modes are timed. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 5.2 Resets
 ----------
 
-``rst_n`` is the only reset that is asserted asynchronously. It clears every
-domain at once and is released through a two-stage synchronizer per domain.
+``rst_n`` is the only reset that is asserted asynchronously to a domain's
+clock. It clears every domain at once and is released through a two-stage synchronizer per domain.
 The register file holds a soft reset for each of the adc, core and link
 domains (``CONTROL``), each a ``core_clk`` register. The core soft reset
 clears the core synchronizer, so it takes hold at the ``core_clk`` edge at
 which the register file sets it. The adc and link soft resets pass both
 stages of their domain's synchronizer, so the domain's reset (``adc_rst_n``,
 ``link_rst_n``) falls and rises only right after a rising edge of
-``adc_clk``. The following table gives what each reset covers.
+``adc_clk``. They therefore take hold only while ``adc_clk`` runs. With
+``adc_clk`` stopped, only ``rst_n`` clears the adc and link domains and
+``pulse_trig``, and ``STATUS`` shows that a soft reset has not yet taken
+hold. The following table gives what each reset covers.
 
 ======================  ===================================================================
 Reset                   Registers reset
@@ -466,7 +471,9 @@ SPI reset               ``spi_target`` shift state, while ``rst_n`` is low,
 ``pulse_trig`` is cleared at once only by ``rst_n``. The adc soft reset ends
 it at the ``adc_clk`` edge after the reset takes hold. The DDR output cells
 of the link are reset by ``rst_n`` only, so when a link soft reset takes
-hold the word on the pins is finished and idle words follow.
+hold the word on the pins is finished and idle words follow. The word that
+the framer registers at the edge at which the reset takes hold is not
+sent, as section 4.7 allows for a pulse that a reset cuts.
 
 An SPI transaction is served if every one of its ``spi_sclk`` rising edges
 follows the rise of ``rst_n``, whether ``spi_cs_n`` fell before ``rst_n``
@@ -477,7 +484,10 @@ whether or not an edge finds ``rst_n`` low, and so does an edge that finds
 stays 0, so the rest of a transaction that ``rst_n`` cut is never decoded as
 a new one. A pulse on ``rst_n`` after ``spi_cs_n`` falls and before the
 first rising edge leaves the target armed, because nothing of the
-transaction has been clocked, and the transaction is served. The register
+transaction has been clocked, and the transaction is served. The host must
+leave at least 25 ns from the rise of ``rst_n`` to the next rising edge of
+``spi_sclk``, because ``rst_n`` reaches the SPI registers at different
+times, and a transaction with an edge closer to the rise is not defined. The register
 file, the soft-reset bits themselves and the core side of the SPI handshake
 are reset by ``rst_n`` only, so configuration survives every soft reset and
 a soft-reset command is never replayed.

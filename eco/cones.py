@@ -456,24 +456,9 @@ def main():
         for key in changed:
             cell_type, pins = new_registers[key]
             name = old_keyed[key][0] if key in old_keyed else new_keyed[key][0]
-            connections = []
-            old_pins = old_registers[key][1] if key in old_registers else {}
-            for pin, net in sorted(pins.items()):
-                if pin == 'D':
-                    if not old_pins or new.cone(net, None) != old.cone(old_pins['D'], None):
-                        connections += [pin, reference(net)]
-                elif pin in CONTROL_PINS:
-                    leaves = new.cone(net, None)
-                    if not old_pins or pin not in old_pins or leaves != old.cone(old_pins[pin], None):
-                        siblings = control_siblings(key, name, pin, net)
-                        if siblings:
-                            connections += [pin, 's:' + ' '.join(siblings)]
-                        else:
-                            connections += [pin, reference(net)]
-                elif pin in library[cell_type][0]:
-                    connections += [pin, 'q:' + new.resolve(net)]
             state = 'new' if key not in old_registers else 'changed'
             beside = name
+            chosen_beside = False
             if state == 'new':
                 partners = [old_name for old_name, new_name, _ in renames if old_name == name]
                 pattern = re.escape(re.sub(r'\[\d+\]', '[0]', name)).replace(r'\[0\]', r'\[\d+\]')
@@ -489,8 +474,32 @@ def main():
                     beside = neighbours[0]
                 elif chosen:
                     beside = chosen[0]
+                    chosen_beside = True
                 else:
                     sys.exit('cones: no register beside which %s can stand' % name)
+            connections = []
+            old_pins = old_registers[key][1] if key in old_registers else {}
+            for pin, net in sorted(pins.items()):
+                if pin == 'D':
+                    if not old_pins or new.cone(net, None) != old.cone(old_pins['D'], None):
+                        connections += [pin, reference(net)]
+                elif pin in CONTROL_PINS:
+                    leaves = new.cone(net, None)
+                    if not old_pins or pin not in old_pins or leaves != old.cone(old_pins[pin], None):
+                        siblings = control_siblings(key, name, pin, net)
+                        # A register placed beside a named one may hang on
+                        # its clock leaf, which the patch keeps even where it
+                        # changes that register's other pins.
+                        if chosen_beside and pin == 'CLK' and beside in new_registers and beside in old_registers \
+                                and new.resolve(new_registers[beside][1].get('CLK', '')) == new.resolve(net) \
+                                and new.cone(net, None) == old.cone(old_registers[beside][1]['CLK'], None):
+                            siblings = [beside] + [other for other in siblings if other != beside]
+                        if siblings:
+                            connections += [pin, 's:' + ' '.join(siblings)]
+                        else:
+                            connections += [pin, reference(net)]
+                elif pin in library[cell_type][0]:
+                    connections += [pin, 'q:' + new.resolve(net)]
             handle.write('  {%s %s %s %s {%s}}\n' % (tcl_word(name), cell_type, state, tcl_word(beside),
                                                      ' '.join(tcl_word(c) for c in connections)))
         handle.write('}\n')

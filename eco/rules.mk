@@ -165,3 +165,10 @@ ECO2_OPTIONS = --beside 'u_clock_reset\.u_link_chip_reset\..*=u_clock_reset\.u_l
                --keep 'u_reorder_merge\.turn.*'
 
 $(eval $(call eco_rules,eco2,$$(eco1_BUILD),eco/rtl.patch eco/bench.patch eco/eco2/rtl.patch eco/eco2/bench.patch,$$(ECO2_OPTIONS),signoff/orbit_das_eco2.toml))
+
+# The write enable of sample_fifo is watched by a probe bound inside the
+# design, which the signed bench may not reach, so it runs on its own build
+# of the chip bench.
+.PHONY: eco2-fifo-enable
+eco2-fifo-enable: eco2-src
+	CHECK_BUILD=$(ROOT)/$(eco2_CHECKS) scripts/fifo_enable.sh $(eco2_SRC)

@@ -552,3 +552,109 @@
 +  endtask
 +
  endmodule
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -200,6 +200,10 @@
+             2 us pulse while ``spi_sclk`` pauses for 10 us,     the write begun in reset served
+             and a write whose ``spi_cs_n`` falls while
+             ``rst_n`` is low
++reset_adc   ``fifo_enable_probe`` bound into ``sample_fifo``    ``wr_push`` (enable of the entry
++            by ``make eco2-fifo-enable``, outside the signed    registers and the write pointer) changes
++            bench, also in reset_core                           only at a rising edge of ``wr_clk``,
++                                                                except while ``wr_count_rst_n`` is low
+ ==========  ==================================================  ==========================================
+ 
+ A ramp pulse carries in gate g a pure X sample at 800 g / 65,536 of a turn,
+--- /dev/null
++++ b/tb/fifo_enable_probe.sv
+@@ -0,0 +1,90 @@
++// ===========================================================================
++// fifo_enable_probe.sv   Sample FIFO write enable, judged at wr_clk edges
++// ===========================================================================
++
++`timescale 1ns / 1ps
++
++module fifo_enable_probe #(
++  parameter string WATCHED = "enable"
++) (
++  input wire clock,
++  input wire enable,
++  input wire chip_rst_n
++);
++
++  string   scope;
++  realtime rise_time    = -1.0;
++  realtime pending_time = -1.0;
++  logic    pending_value;
++  bit      pending      = 1'b0;
++  int      changes      = 0;
++  int      at_edges     = 0;
++  int      in_reset     = 0;
++  int      between      = 0;
++
++  // Name of the watched signal in the bound instance
++  initial begin
++    scope = $sformatf("%m");
++    for (int i = scope.len() - 1; i > 0; i--) begin
++      if (scope[i] == ".") begin
++        scope = scope.substr(0, i - 1);
++        break;
++      end
++    end
++  end
++
++  task automatic report_pending();
++    if (pending) begin
++      between++;
++      $display("ERROR fifo_enable %0.3f ns: %s.%s changed to %b, %0.3f ns after the rising edge of the write clock",
++               pending_time, scope, WATCHED, pending_value, pending_time - rise_time);
++      pending = 1'b0;
++    end
++  endtask
++
++  // Write clock
++  always @(posedge clock) begin
++    report_pending();
++    rise_time = $realtime;
++  end
++
++  // A change between edges is held until the next event and dropped if the
++  // chip reset falls in the same time step, because that reset can settle
++  // after the enable that it clears.
++  always @(negedge chip_rst_n) begin
++    if (pending && pending_time == $realtime) begin
++      pending = 1'b0;
++      in_reset++;
++    end
++  end
++
++  // Watched enable
++  always @(enable) begin
++    changes++;
++    if ($realtime == rise_time) begin
++      at_edges++;
++    end else if (chip_rst_n !== 1'b1) begin
++      in_reset++;
++    end else if (!(pending && pending_time == $realtime)) begin
++      report_pending();
++      pending       = 1'b1;
++      pending_time  = $realtime;
++      pending_value = enable;
++    end
++  end
++
++  // Summary
++  final begin
++    report_pending();
++    $display("FIFO ENABLE %s.%s: %0d changes, %0d at rising edges, %0d in chip reset, %0d between edges",
++             scope, WATCHED, changes, at_edges, in_reset, between);
++  end
++
++endmodule
++
++// Entry registers and write pointer of every sample_fifo
++bind sample_fifo fifo_enable_probe #(.WATCHED("wr_push")) u_enable_probe (
++  .clock      (wr_clk),
++  .enable     (wr_push),
++  .chip_rst_n (wr_count_rst_n)
++);
