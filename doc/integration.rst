@@ -12,17 +12,23 @@ Orbit-DAS is a full chip in IHP SG13G2 with its own pad ring. The die is
 given in the Orbit-DAS interface, and the design in the Orbit-DAS
 specification. Every figure below names the run that made it.
 
-Release 1.1 is commit 8b0833a: release 1.0 with ECO 1, a functional change of the routed
-chip that stops a read-side soft reset from counting drops (section 3).
-Its build, of commit c809279, holds the lane run L4, the chip of release
-1.0 rebuilt (R10) and the chip with ECO 1 (E1); L4 and R10 equal L3 and
-R9. The pins, pads, registers, lane and floorplan are those of release
-1.0. Figures named E1 were read from the sign-off of E1. The pin tables
-of sections 4.1, 4.3, 4.4 and 5 give run R9 and were not read again on
-E1. The ECO changed no pad or port, but it replaced logic that SPI writes
-reach (the cones of nine ``u_reg_file.gate_count`` registers) and routed
-some clock trunk nets again, so those margins are not shown to be equal
-in E1; the sign-off of E1 met every one of them.
+Release 1.2 is release 1.1 with ECO 2, a functional change of the routed
+chip of ECO 1: the adc and link soft resets take hold and are released
+only at their domain's clock edge, and an ``rst_n`` pulse after the first
+``spi_sclk`` edge of a frame disarms it (section 3). Its build of record,
+of commit dd5f53b, holds the lane run L5 and the chip with ECO 2 (E2),
+built on the chip of release 1.0 and ECO 1 rebuilt; L5 equals L3, and the
+rebuilt ECO 1 netlist equals that of E1. The pins, pads, lane and
+floorplan are those of release 1.0. Figures named E2 were read from the
+sign-off of E2. The pin tables of sections 4.1, 4.3, 4.4 and 5 give run R9
+and were not read again on E1 or E2. ECO 2 changed no pad or port, but it
+moved the reset of the link's DDR output cells to a new synchronizer and
+routed some nets near the link and SPI logic again, so those margins are
+not shown to be equal in E2; the sign-off of E2 met every one of them.
+
+Release 1.1 is commit 8b0833a: release 1.0 with ECO 1, which stops a
+read-side soft reset from counting drops. Its build, of commit c809279,
+holds the lane run L4 and the chips R10 (release 1.0 rebuilt) and E1.
 
 Release 1.0 is commit 9db25d3. It was built and signed off as commit
 236c0fb, and 9db25d3 adds only the sign-off figures that this build
@@ -35,7 +41,7 @@ R9.
 ===============
 
 ``make handoff`` collects the views of both levels in ``build/handoff``.
-The chip's views come from the database of ECO 1 (run E1), under the
+The chip's views come from the database of ECO 2 (run E2), under the
 names ``orbit_das.*``, and the lane's are those of release 1.0.
 It runs after ``make signoff`` on a build whose sign-off passed, checks
 that every input is no older than its level's ``6_final.odb``, and
@@ -79,8 +85,7 @@ bond pad on its outer edge, at a pitch of 81 um.
 Three ADC data pads miss the edge that the interface gives them. The
 ``adc_data`` pins belong in the south half of the west edge, but
 ``adc_data[21]`` to ``adc_data[23]`` are centred at y = 2,143, 2,224 and
-2,305 um, north of the edge's middle at 2,122.47 um (run E1, read on a
-rebuild of its layout). The board
+2,305 um, north of the edge's middle at 2,122.47 um (run E2). The board
 must route these three bits to the pads where they stand.
 
 The chip has two supply domains. The core supply feeds the standard
@@ -98,7 +103,7 @@ IOVSS      ``sg13g2_IOPadIOVss``     0 V        4       S27, W26, N13, E2
 =========  ========================  =========  ======  ==========================
 
 The core grid is timed from 1.08 to 1.32 V and the pads from 3.0 to 3.6 V
-(section 6). The static IR drop of E1 is 1.137% (13.6 mV) on VDD and
+(section 6). The static IR drop of E2 is 1.137% (13.6 mV) on VDD and
 0.662% (7.95 mV) on VSS with ideal supplies at the four pads of each net
 (R9: 1.136% and 0.661%). IOVDD and IOVSS were not
 analysed.
@@ -217,15 +222,15 @@ Each link pin changes 1.0 to 6.0 ns after the ``link_clk`` edge that opens
 its half, and the receiver captures on the opposite edge (interface,
 section 4). The budget of this window is given in the specification,
 section 9.1. The following table gives the worst margins of
-``link_data[*]`` and ``link_frame`` in the sign-off timing of runs E1
-(release 1.1) and R9 (release 1.0).
+``link_data[*]`` and ``link_frame`` in the sign-off timing of runs E2
+(release 1.2) and R9 (release 1.0).
 
 ========  ==============  ==============  ==============  ==============
-Corner    Setup E1 (ns)   Hold E1 (ns)    Setup R9 (ns)   Hold R9 (ns)
+Corner    Setup E2 (ns)   Hold E2 (ns)    Setup R9 (ns)   Hold R9 (ns)
 ========  ==============  ==============  ==============  ==============
-slow      +0.034          +2.413          +0.043          +2.413
+slow      +0.038          +2.412          +0.043          +2.413
 typical   +1.910          +1.090          +1.915          +1.090
-fast      +2.943          +0.261          +2.946          +0.261
+fast      +2.943          +0.260          +2.946          +0.261
 ========  ==============  ==============  ==============  ==============
 
 The setup margin at the slow corner is the smallest of the chip
@@ -234,9 +239,9 @@ The setup margin at the slow corner is the smallest of the chip
 The link clock tree misses its targets of 3.5 ns insertion and 0.5 ns
 skew (specification, section 9). Counted from the ``adc_clk`` pad with
 the DDR cells' registers and the forwarded clock's mux, it reaches
-4.264 ns insertion and 1.615 ns skew at the slow corner, and 1.004 ns and
-0.641 ns of skew at the typical and fast corners, from ``make top-trees``
-on a rebuild of the layout of run E1. The select
+4.265 ns insertion and 1.596 ns skew at the slow corner, and 0.992 ns and
+0.636 ns of skew at the typical and fast corners, from ``make top-trees``
+on run E2. The select
 trim delays those sinks on purpose, to place the link data inside the
 receiver's window. The margins above are timed through the same trim, so
 they already include its delay.
@@ -362,15 +367,15 @@ The kit gives the SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist`` at the top,
 The fast corner therefore times them with the -55 C model against the
 cells' -40 C, and the fast hold figures at SRAM pins rest on that model.
 
-The following figures rest on estimates, as the sign-offs of R9 and E1
-note:
+The following figures rest on estimates, as the sign-offs of R9, E1 and
+E2 note:
 
 - Parasitics come from the kit's nominal OpenRCX rules, with the slow and
   fast corners scaled to 1.12 and 0.88 of the capacitance.
 - The chip is timed with the lane's Liberty views. ``make
   check-flat-timing`` times both levels flat at three corners in both
-  modes and passed on R9 and L3, and on E1 and L4.
-- Power (124.58 mW in E1, 124.46 mW in R9) uses activity from a run
+  modes and passed on R9 and L3, on E1 and L4, and on E2 and L5.
+- Power (124.60 mW in E2, 124.46 mW in R9) uses activity from a run
   without cell delays,
   so glitch power is left out, and counts each lane with its own run.
 - IR drop is static with ideal supplies and leaves out the pads' own
@@ -392,39 +397,49 @@ figure and run.
 ======================================  ==============================  =====  ==========================================
 Item                                    Figure                          Run    Note
 ======================================  ==============================  =====  ==========================================
-ADC data pads, west edge, south half    21 of 24, ``adc_data[21]`` to   E1     missed target, centres 20.5 to 182.5 um
+ADC data pads, west edge, south half    21 of 24, ``adc_data[21]`` to   E2     missed target, centres 20.5 to 182.5 um
                                         ``adc_data[23]`` north                 north of the middle of the west edge
-Link clock insertion and skew, slow     4.264 ns, 1.615 ns              E1     missed target, the DDR cells and the
+Link clock insertion and skew, slow     4.265 ns, 1.596 ns              E2     missed target, the DDR cells and the
                                                                                forwarded clock's mux counted
-Link output setup, slow                 +0.034 ns (``link_frame``)      E1     smallest margin of the chip, 0.009 ns
-                                                                               less than in R9; the nine chains still
-                                                                               differ by 0.145 ns at slow in R9
-                                                                               (specification, section 9.1)
-Link output hold, fast                  +0.261 ns (``link_data[5]``)    E1     smallest link hold margin
-Chip hold, fast                         +0.098 ns shift, +0.105 ns      E1     ``u_sample_fifo`` registers
-                                        func
+Link output setup, slow                 +0.038 ns (``link_frame``)      E2     smallest setup margin of the chip; the
+                                                                               nine chains differ by 0.145 ns at slow
+                                                                               in R9 (specification, section 9.1)
+Link output hold, fast                  +0.260 ns (``link_data[5]``)    E2     smallest link hold margin
+Chip hold, fast                         +0.081 ns, both modes           E2     between the two stages of the link's
+                                                                               pin-reset synchronizer
+Soft resets and SPI frame               fixed in release 1.2            E2     release 1.1 cleared the adc and link
+                                                                               domains between their edges and decoded
+                                                                               the rest of a frame cut by ``rst_n``
+                                                                               (section 3)
+Soft resets without ``adc_clk``         not taken                       --     the adc and link soft resets take hold
+                                                                               only while ``adc_clk`` runs; no test
+                                                                               stops it
+``rst_n`` to the next SPI edge          at least 25 ns                  --     a closer edge is not defined; no timed
+                                                                               gate-level run shows the case
 Read-side soft reset                    fixed in release 1.1            E1     release 1.0 counted drops that never
                                                                                happened (section 3)
 Real drops at a read-side reset         counted                         --     a buffer within three entries of full
                                                                                at the reset can fill before the write
                                                                                side closes; no test fills one
-ECO 1 registers off the scan chains     2 flops                         E1     ``u_elastic_buffer.rd_gray[9]`` and
-                                                                               ``u_sample_fifo.rd_ptr[4]`` are not
-                                                                               scanned
-Antenna on pins without gate area       not checked                     E1     sign-off skips the inputs of
+ECO registers off the scan chains       6 flops                         E2     ECO 1's ``u_elastic_buffer.rd_gray[9]``
+                                                                               and ``u_sample_fifo.rd_ptr[4]``, ECO 2's
+                                                                               ``u_clock_reset.spi_started``,
+                                                                               ``spi_reset_free`` and
+                                                                               ``u_link_chip_reset.stage[1:0]``
+Antenna on pins without gate area       not checked                     E2     sign-off skips the inputs of
                                                                                ``bondpad_70x70`` and
                                                                                ``sg13g2_IOPadOut16mA``
-Output pad load                         8 pF against a 2.1 pF limit     E1     held to the pad's delay tables, slew
+Output pad load                         8 pF against a 2.1 pF limit     E2     held to the pad's delay tables, slew
                                         at slow                                not judged
-Equivalence                             3 of 12,943 points              E1     ``u_elastic_buffer`` points rest on
+Equivalence                             3 of 12,955 points              E2     ``u_elastic_buffer`` points rest on
                                                                                20,000 random cycles
 ``scan_out[*]`` sampling                only while ``scan_en`` is high  --     no test checks that a tester keeps to it,
                                                                                three timing exceptions rest on it
                                                                                (specification, section 5.4)
-Parasitics, power, IR drop              estimates                       E1     section 6
+Parasitics, power, IR drop              estimates                       E2     section 6
 ======================================  ==============================  =====  ==========================================
 
 The strict antenna check holds every marker to the deck's 200 and finds
-none on the chip layout of run X2, which is equal to R9's, nor on that
-of E1, so the exception for the receiver gates of ``sg13g2_IOPadIn`` is
+none on the chip layout of run X2, which is equal to R9's, nor on those
+of E1 and E2, so the exception for the receiver gates of ``sg13g2_IOPadIn`` is
 not needed.

@@ -102,7 +102,7 @@ The ADC pads take the 25 west slots nearest the southwest corner, with
 south half that the table gives. At the die height of 4,244.94 um the
 middle of the west edge lies at y = 2,122.47 um, and ``adc_data[21]`` to
 ``adc_data[23]`` are centred north of it, at 2,143, 2,224 and 2,305 um in
-run E1. The other 21 pads and ``adc_clk`` lie in the south half.
+run E2. The other 21 pads and ``adc_clk`` lie in the south half.
 
 3. ADC interface
 ================

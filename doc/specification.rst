@@ -778,8 +778,8 @@ of the link branch, and so includes the DDR cells' registers and the
 select pin of the forwarded clock's mux behind the select trim. The trim
 and the select tree behind it hold those sinks 1.1 to 1.6 ns behind the
 rest of the branch at the slow corner, on purpose (below, and section
-9.1), so the link tree misses both of its targets. In run E1 it reaches
-4.264 ns insertion and 1.615 ns skew at the slow corner. Meeting them
+9.1), so the link tree misses both of its targets. In run E2 it reaches
+4.265 ns insertion and 1.596 ns skew at the slow corner. Meeting them
 needs another link clock structure.
 
 Both DDR interfaces need a planned offset between clock and data. Each
@@ -953,7 +953,9 @@ ebf91a1  both FIFOs' write sides keep their     failing restart tests: a core so
 
 None of the changes touches the lane. Release 1.0 is commit 9db25d3, which
 the release build of commit 236c0fb signed off (runs L3 and R9); 9db25d3
-adds only the figures that build recorded.
+adds only the figures that build recorded. Release 1.1 (commit 8b0833a)
+adds ECO 1 (run E1), and release 1.2 adds ECO 2 (run E2, built from
+commit dd5f53b).
 
 ECO 1 is not an edit of ``rtl/``, which stays as released. It is a patch
 on the released sources (``eco/rtl.patch``, with its bench cases in

@@ -124,6 +124,20 @@ R10    orbit_das   routed      +0.043    0         +0.078 fast   0         0    
 E1     orbit_das   ECO         +0.034    0         +0.098 fast   --        0      456,543   same build, ECO 1: DEF equal to
                                                                                             X4's; SIGNOFF PASS, and with
                                                                                             --release (eco1_e1.rst)
+X5     orbit_das   ECO         --        --        --            --        0      --        ECO 2 on a copy of the rebuilt
+                                                                                            ECO 1: clock slew 368 ps at a new
+                                                                                            register (eco2_e2.rst)
+X6     orbit_das   ECO         --        --        --            --        0      --        ECO 2, new registers on their
+                                                                                            neighbour's leaf: fanout 9
+X7     orbit_das   ECO         +0.038    0         +0.081 fast   --        0      458,265   ECO 2: frozen, electrical, slack
+                                                                                            and clocks passed
+L5     das_lane    routed      +0.517    0         +0.112 fast   0         0      278,886   release 1.2 build of dd5f53b:
+                                                                                            figures equal to L3; SIGNOFF PASS
+R11    orbit_das   routed      --        --        --            --        --     --        same build, release 1.0 chip and
+                                                                                            ECO 1 rebuilt, not signed off;
+                                                                                            ECO 1 netlist equal to E1's
+E2     orbit_das   ECO         +0.038    0         +0.081 fast   --        0      458,265   same build, ECO 2: DEF equal to
+                                                                                            X7's; SIGNOFF PASS (eco2_e2.rst)
 =====  ==========  ==========  ========  ========  ============  ========  =====  ========  ===================================
 
 2. Runs of record and rebuilds
@@ -157,8 +171,11 @@ at R8. The items that each run closed are the following:
 - The release build of commit 236c0fb (L3 and R9, ``closure_r9.rst``)
   replaces L2 and R8 as the runs of record for release 1.0.
 - The release build of commit c809279 (L4, R10 and E1, ``eco1_e1.rst``)
-  is the build of record for release 1.1. L4 and R10 equal L3 and R9, and
-  E1 is the chip with ECO 1, whose figures the README gives.
+  is the build of record for release 1.1. L4 and R10 equal L3 and R9.
+- The build of commit dd5f53b (L5, R11 and E2, ``eco2_e2.rst``, section
+  7) is the build of record for release 1.2. L5 equals L3, the rebuilt
+  ECO 1 equals E1, and E2 is the chip with ECO 2, whose figures the README
+  gives.
 
 The following table gives the rebuilds that showed the runs of record to
 repeat. Each is ``make signoff`` in a checkout with an empty build folder
@@ -203,3 +220,5 @@ after its level and stage. The pictures ``das_lane_place.png`` and
 ``orbit_das_final.png`` runs L2 and R8. ``orbit_das_eco1_final.png`` shows
 run E1, and ``orbit_das_eco1_cells.png`` the same layout with the cells of
 ECO 1 highlighted (``make eco1-image``, drawn on the E1 build).
+``orbit_das_eco2_final.png`` and ``orbit_das_eco2_cells.png`` show run E2
+and the cells of ECO 2 (``make eco2-image``, drawn on the E2 build).

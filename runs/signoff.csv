@@ -47,3 +47,20 @@ orbit_das_eco1,setup_slack_ns,0.033683
 orbit_das_eco1,synth_cells,13166
 orbit_das_eco1,timed_endpoints,17427
 orbit_das_eco1,wire_length_um,1.49737e+06
+orbit_das_eco2,bench_dropped_samples,0
+orbit_das_eco2,bench_gates_per_pulse,4096
+orbit_das_eco2,bench_pulse_rate_hz,12001
+orbit_das_eco2,cell_area_um2,458265
+orbit_das_eco2,core_area_um2,7.69771e+06
+orbit_das_eco2,die_area_um2,1.23443e+07
+orbit_das_eco2,excepted_endpoints,802
+orbit_das_eco2,exceptions,20
+orbit_das_eco2,hold_slack_ns,0.080587
+orbit_das_eco2,max_delays_ns,8
+orbit_das_eco2,multicycles,3
+orbit_das_eco2,period_ns,8.695
+orbit_das_eco2,power_mw,124.599
+orbit_das_eco2,setup_slack_ns,0.037845
+orbit_das_eco2,synth_cells,13195
+orbit_das_eco2,timed_endpoints,17437
+orbit_das_eco2,wire_length_um,1.5131e+06
