@@ -12,7 +12,7 @@ Orbit-DAS is a full chip in IHP SG13G2 with its own pad ring. The die is
 given in the Orbit-DAS interface, and the design in the Orbit-DAS
 specification. Every figure below names the run that made it.
 
-Release 1.2 is release 1.1 with ECO 2, a functional change of the routed
+Release 1.2 is commit a753f48: release 1.1 with ECO 2, a functional change of the routed
 chip of ECO 1: the adc and link soft resets take hold and are released
 only at their domain's clock edge, and an ``rst_n`` pulse after the first
 ``spi_sclk`` edge of a frame disarms it (section 3). Its build of record,

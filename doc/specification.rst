@@ -954,8 +954,8 @@ ebf91a1  both FIFOs' write sides keep their     failing restart tests: a core so
 None of the changes touches the lane. Release 1.0 is commit 9db25d3, which
 the release build of commit 236c0fb signed off (runs L3 and R9); 9db25d3
 adds only the figures that build recorded. Release 1.1 (commit 8b0833a)
-adds ECO 1 (run E1), and release 1.2 adds ECO 2 (run E2, built from
-commit dd5f53b).
+adds ECO 1 (run E1), and release 1.2 (commit a753f48) adds ECO 2 (run E2,
+built from commit dd5f53b).
 
 ECO 1 is not an edit of ``rtl/``, which stays as released. It is a patch
 on the released sources (``eco/rtl.patch``, with its bench cases in

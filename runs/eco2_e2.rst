@@ -255,7 +255,43 @@ corners, the strict antenna check with no marker, the hold cells and
 passed with their listed misses (``signoff/pending``). CI (``.ci/run``,
 empty HOME, 4 threads) passed on dd5f53b in 28 minutes 23 seconds.
 
-8. What went unchecked
+8. Release runs and hand-off
+============================
+
+On the same build, with the recorded rows of ``runs/signoff.csv`` in
+place, ``signoff run --release`` gave SIGNOFF PASS for ``das_lane`` (29
+passed) and ``orbit_das_eco2`` (32 passed, ``record`` 19 of 19 against the
+recorded rows), in ``das_lane_release_l5.txt`` and
+``orbit_das_eco2_release_e2.txt``. A first release run of the chip, started
+beside the lane's, failed ``lvs`` on ``inside/das_lane``, because the
+lane's run had emptied the folder that shows the lane clean; the chip's
+run was started again alone. ``make handoff`` then wrote 23 files from the
+ECO 2 database in 21 s, with all four SDCs read back clean in plain
+``sta`` and 77 pads listed. The following table gives the chip's files of
+the manifest, with the first 16 hex digits of each SHA-256. The lane's
+netlist, LEF, Liberty, SDC and hold report have the digests of releases
+1.0 and 1.1. The chip's SDCs have those of release 1.1, and its pad list,
+whose pads did not move, has another digest, whose cause was not looked
+into.
+
+=========================================  ===========  ================
+File                                       Bytes        SHA-256
+=========================================  ===========  ================
+orbit_das/orbit_das.func.sdc               27,823       52e3f1b1eca18911
+orbit_das/orbit_das.gds                    282,898,360  0ef9dcba9d13a421
+orbit_das/orbit_das.hold.rpt               1,072        2a46900fe02f1a16
+orbit_das/orbit_das.pads.txt               8,221        f26347b5ad3e6ced
+orbit_das/orbit_das.shift.sdc              15,690       169d829f558b40e8
+orbit_das/orbit_das.v                      3,032,137    5b8febdca28e133f
+orbit_das/orbit_das_fast_1p32V_m40C.spef   23,866,728   96ba8645dfddf5d8
+orbit_das/orbit_das_slow_1p08V_125C.spef   23,866,728   477613f0145f965c
+orbit_das/orbit_das_typ_1p20V_25C.spef     23,866,725   b0624b151b7eb50e
+=========================================  ===========  ================
+
+CI (``.ci/run``, empty HOME, 4 threads) passed on a753f48 in 28 minutes
+2 seconds.
+
+9. What went unchecked
 ======================
 
 - The four registers that ECO 2 adds are plain flops outside the scan

@@ -17,7 +17,7 @@ registers in `doc/interface.rst`. The plan review is in
 
 ## Status
 
-Release 1.2 is release 1.1 (commit 8b0833a) with ECO 2, which mends two
+Release 1.2 is commit a753f48: release 1.1 (commit 8b0833a) with ECO 2, which mends two
 faults of release 1.1 (design review, finding 26). The adc and link soft
 resets now pass both stages of their domain's reset synchronizer, so they
 take hold and are released only at that domain's clock edge: the link
@@ -31,7 +31,10 @@ commit dd5f53b (section 7 of that record), the machine's `signoff`
 command gave SIGNOFF PASS for the lane `das_lane` (run L5) and for the
 chip with ECO 2, `orbit_das_eco2` (run E2), DRC and LVS included, and
 the project checks passed on E2 with two targets listed as missed. The
-figures that the build recorded are in `runs/signoff.csv`. The figures
+figures that the build recorded are in `runs/signoff.csv`, which a753f48
+adds with the documents. On the same build, `signoff run --release` gave
+SIGNOFF PASS for `das_lane` and `orbit_das_eco2`, `make handoff` wrote the
+chip views of the ECO 2 database, and CI passed on a753f48. The figures
 below come from L5 and E2 unless a row names another run. The runs are
 kept in `runs/README.rst`.
 
@@ -65,6 +68,11 @@ Open or thin:
   28); no bench run stops the clock. The SPI host must leave 25 ns from
   the rise of `rst_n` to the next `spi_sclk` edge (finding 29); no timed
   gate-level run shows the case.
+- An `rst_n` pulse after `spi_cs_n` falls but before the frame's first
+  `spi_sclk` edge leaves the frame armed, and the transaction is served,
+  because nothing of it has been clocked. Disarming that case as well
+  would need a register clocked by `rst_n` or `spi_cs_n`, which timing
+  cannot constrain.
 - The signed bench may not refer inside the design, so the write enable
   of `sample_fifo` is watched by a separate check, `make
   eco2-fifo-enable`, on its own build of the chip bench. Six of the 20
