@@ -30,9 +30,9 @@ Release 1.1 is commit 8b0833a: release 1.0 with ECO 1, which stops a
 read-side soft reset from counting drops. Its build, of commit c809279,
 holds the lane run L4 and the chips R10 (release 1.0 rebuilt) and E1.
 
-Release 1.0 is commit 9db25d3. It was built and signed off as commit
-236c0fb, and 9db25d3 adds only the sign-off figures that this build
-recorded. The release build holds the lane run L3 and the chip run R9.
+Release 1.0 is commit 9db25d3. It was built as commit 236c0fb, whose
+sign-off runs gave SIGNOFF PASS at both levels, and 9db25d3 adds only the
+sign-off figures that this build recorded. The release build holds the lane run L3 and the chip run R9.
 The chip timing figures of R9 were read from run X2, whose chip layout is
 equal to R9's and whose lane is equal to L3, so they are the figures of
 R9.
@@ -43,8 +43,8 @@ R9.
 ``make handoff`` collects the views of both levels in ``build/handoff``.
 The chip's views come from the database of ECO 2 (run E2), under the
 names ``orbit_das.*``, and the lane's are those of release 1.0.
-It runs after ``make signoff`` on a build whose sign-off passed, checks
-that every input is no older than its level's ``6_final.odb``, and
+It runs after ``make signoff`` on a build whose sign-off runs passed,
+checks that every input is no older than its level's ``6_final.odb``, and
 assembles the folder under another name, so that a failed run leaves no
 hand-off behind. Nothing in the folder is committed. The following table
 gives its contents. ``README.txt`` in the folder describes each file, and
@@ -387,12 +387,15 @@ E2 note:
 7. Known limits
 ===============
 
-The chip is signed off, but two targets of the project are missed: the
-south half of the west edge for every ADC data pad (section 2) and the
-insertion and skew of the link clock tree (section 4.2). Meeting either
-needs a new chip floorplan or clock structure. The following table lists
-the misses, the thin margins and the items left open, each with its
-figure and run.
+Release 1.2 is not signed off, because two targets of the project stand
+missed in ``signoff/pending``; the ``signoff`` command gave SIGNOFF PASS
+for ``das_lane`` (L5) and ``orbit_das_eco2`` (E2). The missed targets are
+the south half of the west edge for every ADC data pad (section 2) and
+the insertion and skew of the link clock tree (section 4.2). Meeting
+either needs a new chip floorplan or clock structure. Releases 1.0 and
+1.1 have the same pads and link clock tree, so they miss both targets
+too. The following table lists the misses, the thin margins and the
+items left open, each with its figure and run.
 
 ======================================  ==============================  =====  ==========================================
 Item                                    Figure                          Run    Note

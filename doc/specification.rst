@@ -951,9 +951,9 @@ ebf91a1  both FIFOs' write sides keep their     failing restart tests: a core so
          disarms the SPI frame                  transaction be decoded as a new one (section 5.2)
 =======  =====================================  ====================================================
 
-None of the changes touches the lane. Release 1.0 is commit 9db25d3, which
-the release build of commit 236c0fb signed off (runs L3 and R9); 9db25d3
-adds only the figures that build recorded. Release 1.1 (commit 8b0833a)
+None of the changes touches the lane. Release 1.0 is commit 9db25d3. The
+release build of commit 236c0fb gave SIGNOFF PASS (runs L3 and R9), and
+9db25d3 adds only the figures that build recorded. Release 1.1 (commit 8b0833a)
 adds ECO 1 (run E1), and release 1.2 (commit a753f48) adds ECO 2 (run E2,
 built from commit dd5f53b).
 
@@ -1005,5 +1005,5 @@ West edge slots              44              (4,244.94 - 640) / 81, 30 used
 The lane flow builds the fixed outline from this commit on. Run F1 placed
 the frozen RTL in it at 52.0% row density with +0.768 ns of setup slack,
 and run L2 routed and signed it off. The chips of runs R3 to R8 are built
-on the views of L2 and have the die given above; R4 and R6 to R8 are
-signed off.
+on the views of L2 and have the die given above; R4 and R6 to R8 gave
+SIGNOFF PASS.

@@ -143,7 +143,7 @@ E2     orbit_das   ECO         +0.038    0         +0.081 fast   --        0    
 2. Runs of record and rebuilds
 ==============================
 
-Both levels are signed off in runs L2 (lane, outline of 1,620 x
+Both levels gave SIGNOFF PASS in runs L2 (lane, outline of 1,620 x
 729.04 um fixed at freeze) and R8 (chip, die of 2,908 x 4,244.94 um),
 records ``das_lane_signoff_l2.txt``, ``orbit_das_signoff_r8.txt`` and
 ``top_route_r8.rst``. R8 is ``make signoff`` of commit 1060ea9. Chip runs

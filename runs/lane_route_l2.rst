@@ -2,9 +2,9 @@
 .. lane_route_l2.rst   Lane routing and sign-off run L2
 .. ===========================================================================
 
-==================================================
+====================================================
 Run L2: lane routed in the fixed outline, signed off
-==================================================
+====================================================
 
 1. Result
 =========

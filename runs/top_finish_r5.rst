@@ -2,9 +2,9 @@
 .. top_finish_r5.rst   Chip run R5, clock balance, through finishing
 .. ===========================================================================
 
-=================================================
+==================================================
 Run R5: ADC trees balanced, stopped before the ECO
-=================================================
+==================================================
 
 1. Result
 =========

@@ -28,7 +28,7 @@ miss:
 With the row removed, a second whole run with ``--record`` (``-j 6``)
 gave the verdict ``SIGNOFF PASS orbit_das: 30 passed``. Its verdict lines
 are in ``orbit_das_signoff_r4.txt`` and its figures in ``signoff.csv``. The
-lane's whole run of L2 passes too, so both levels are signed off.
+lane's whole run of L2 passes too, so both levels gave SIGNOFF PASS.
 
 2. Figures
 ==========

@@ -2,9 +2,9 @@
 .. top_route_r6.rst   Chip routing run R6 and its sign-off
 .. ===========================================================================
 
-=====================================================
+=======================================================
 Run R6: ADC trees balanced, buffer macros' diodes, PASS
-=====================================================
+=======================================================
 
 1. Result
 =========
@@ -28,7 +28,7 @@ for byte.
 A whole sign-off run with ``--record`` (``-j 8``) gave the verdict
 ``SIGNOFF PASS orbit_das: 30 passed``. Its verdict lines are in
 ``orbit_das_signoff_r6.txt`` and its figures in ``signoff.csv``. With the
-lane's run L2, both levels are signed off on R6, which replaces R4 as the
+lane's run L2, both levels gave SIGNOFF PASS on R6, which replaces R4 as the
 chip's run of record.
 
 2. Figures

@@ -2,9 +2,9 @@
 .. top_route_r8.rst   Chip run R8 and run C3, repeatable clock stage
 .. ===========================================================================
 
-=========================================================
+===========================================================
 Runs R8 and C3: the chip rebuilds equal in any build folder
-=========================================================
+===========================================================
 
 1. Cause
 ========

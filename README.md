@@ -17,7 +17,11 @@ registers in `doc/interface.rst`. The plan review is in
 
 ## Status
 
-Release 1.2 is commit a753f48: release 1.1 (commit 8b0833a) with ECO 2, which mends two
+Release 1.2 is commit a753f48. It is not signed off, because two targets,
+the ADC data pads and the link clock tree, stand missed in
+`signoff/pending` (below).
+
+Release 1.2 is release 1.1 (commit 8b0833a) with ECO 2, which mends two
 faults of release 1.1 (design review, finding 26). The adc and link soft
 resets now pass both stages of their domain's reset synchronizer, so they
 take hold and are released only at that domain's clock edge: the link
@@ -152,8 +156,9 @@ release 1.2).
 The build needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and the
 IHP SG13G2 kit in `$PDK_ROOT`. It also needs the machine's `signoff`
-command, which is the project's sign-off. Only a `signoff` verdict of
-SIGNOFF PASS counts as signed off.
+command, which is the project's sign-off. The design is signed off only
+when that command gives SIGNOFF PASS at every level and the project's own
+checks pass with no miss left in `signoff/pending`.
 
 ## Building
 
@@ -161,16 +166,16 @@ SIGNOFF PASS counts as signed off.
 make bench              # RTL benches of both levels through signoff
 make ci                 # the CI command (.ci/run): benches, lane flow to placement, early sign-off
 make signoff            # every level to GDS, the whole sign-off, lane first, and the project's checks
-make handoff            # hand-off views of a signed-off build into build/handoff
+make handoff            # hand-off views of a build that gave SIGNOFF PASS, into build/handoff
 make eco2-bench         # ECO 2 benches on the patched copy of the sources
 make eco2-fifo-enable   # sample FIFO write enable watched across adc soft resets
 make eco2-image         # the cells of ECO 2 highlighted on the routed chip
-make signoff-release-1.1  # the chips of releases 1.0 and 1.1 signed off again
+make signoff-release-1.1  # the sign-off of the chips of releases 1.0 and 1.1 run again
 ```
 
-`make signoff` builds and signs off the lane, builds the chip of release
-1.0 and ECO 1 to their routed databases, builds ECO 2 on ECO 1
-(`make eco2-gds`, signed off by `signoff/orbit_das_eco2.toml`), and runs
+`make signoff` builds the lane and runs its sign-off, builds the chip of
+release 1.0 and ECO 1 to their routed databases, builds ECO 2 on ECO 1
+(`make eco2-gds`, checked by `signoff/orbit_das_eco2.toml`), and runs
 the project's checks on that chip. `make handoff` takes the chip views
 from the build of ECO 2. Release 1.2 was built by `make -j2 signoff
 LANE_CORES=8 TOP_CORES=8 NUM_CORES=8 SIGNOFF_FLAGS=--record` of commit
