@@ -4,10 +4,21 @@
 SHELL      := /bin/bash
 ROOT       := $(CURDIR)
 BUILD      := build
-NUM_CORES  ?= 4
 PYTHON     ?= python3
 
+# Threads of the lane stages, of the chip and ECO stages, and of every other
+# tool that make starts. The runs of record were built at 8, and a run
+# repeats exactly at the thread count that it was made with.
+NUM_CORES  ?= 8
+LANE_CORES ?= 8
+TOP_CORES  ?= 8
+
 export NUM_CORES
+
+# One sign-off run at a time: a run with --record rewrites
+# runs/signoff.csv, and the run of every chip reads the lane's sign-off
+# folder.
+SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock signoff run
 
 .PHONY: all cases bench ci early signoff signoff-lane signoff-top signoff-release-1.0 signoff-release-1.1 handoff clean
 
@@ -130,22 +141,29 @@ handoff:
 # ---------------------------------------------------------------------------
 # Sign-off of every level, lane first, and the project's own checks
 # ---------------------------------------------------------------------------
-# A release build passes SIGNOFF_FLAGS=--release, so that both levels are
+# A release build passes SIGNOFF_FLAGS=--release, so that every level is
 # judged by the release bars in the same build.
 SIGNOFF_FLAGS ?=
 
 signoff-lane: lane-route lane-views
-	signoff run signoff/das_lane.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/das_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane top-gds
-	signoff run signoff/orbit_das.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/orbit_das.toml $(SIGNOFF_FLAGS)
 
-# The chip of the latest release is ECO 2 on the routed databases of ECO 1
-# and release 1.0, which are built but not signed off again. The targets
-# after it sign off the earlier releases.
-signoff: signoff-lane check-scan-lane check-four-state-lane eco2-checks eco2-fifo-enable
+# Every level whose figures runs/signoff.csv records is signed off: the
+# lane, the chip of release 1.0 (orbit_das), ECO 1 on it (orbit_das_eco1,
+# release 1.1) and ECO 2 on ECO 1 (orbit_das_eco2, release 1.2). The
+# project's checks run on the lane and on the chip of the latest release;
+# the two targets after this one run them on the earlier releases.
+signoff: signoff-lane signoff-top signoff-eco1 signoff-eco2 check-scan-lane check-four-state-lane \
+         eco2-checks eco2-fifo-enable
 
-signoff-release-1.0: signoff-top top-trees top-hold check-scan-lane check-scan-top check-scan-enable check-four-state check-flat-timing check-antenna-top
+# The chip's checks start once its sign-off has finished, since flat timing
+# reads the sign-off folders.
+signoff-release-1.0: signoff-top top-trees top-hold
+	$(MAKE) --no-print-directory check-scan-lane check-scan-top check-scan-enable check-four-state \
+	    check-flat-timing check-antenna-top
 
 signoff-release-1.1: signoff-release-1.0 eco1-checks
 

@@ -34,12 +34,13 @@ $$($(1)_SRC)/applied: $$($(1)_PATCHES) $$(TOP_RTL) $$(wildcard tb/*.sv) $$(TOP_F
 	done
 	touch $$@
 
-# Synthesis of the patched top, with the released settings
+# Synthesis of the patched top, with the released settings; ORFS runs
+# serially, as for the lane and the chip
 $$($(1)_BUILD)/1_synth.v: $$($(1)_SRC)/applied $$(TOP_SDC)
 	rm -rf $$($(1)_ORFS)
 	@mkdir -p $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports
 	/usr/bin/time -f "synth: %e s, %M KB peak" -o $$($(1)_BUILD)/logs/synth.time \
-	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	$$(MAKE) --no-print-directory -j1 -f $$(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$$(ROOT)/$$($(1)_SRC)/flow/orbit_das/config.mk \
 	    WORK_HOME=$$(ROOT)/$$($(1)_ORFS) \
 	    RESULTS_DIR=$$(ROOT)/$$($(1)_ORFS) \
@@ -110,7 +111,7 @@ $(1)-bench: $(1)-src
 	signoff run $(5) --only lock,design,bench -j $$(NUM_CORES) --out $$(BUILD)/ci/orbit_das_$(1)
 
 signoff-$(1): signoff-lane $(1)-gds $$($(1)_BUILD)/reports/final.png
-	signoff run $(5) $$(SIGNOFF_FLAGS)
+	$$(SIGNOFF_RUN) $(5) $$(SIGNOFF_FLAGS)
 
 # Each check of the released chip, pointed at the ECO's netlist, database,
 # parasitics and GDS

@@ -8,10 +8,16 @@ CHECK_THREADS ?= 2
 CHECK_MODES   := func shift
 CHECK_CORNERS := slow typ fast
 
-# The newest netlist of each level is taken unless one is named.
-CHECK_LANE_NETLIST ?= $(firstword $(wildcard $(CHECK_ROOT)/build/das_lane/6_final.v) $(CHECK_ROOT)/build/das_lane/4_place.v)
-CHECK_TOP_NETLIST  ?= $(firstword $(wildcard $(CHECK_ROOT)/build/orbit_das/6_final.v) $(CHECK_ROOT)/build/orbit_das/1_synth.v)
-CHECK_TOP_GDS      ?= $(CHECK_ROOT)/build/orbit_das/6_final.gds
+# The final netlist of each level is checked unless a stage or a netlist is
+# named: CI, which stops early, sets CHECK_LANE_STAGE=4_place and
+# CHECK_TOP_STAGE=1_synth, and the ECO checks name their own netlist and
+# GDS. Each check has the files that it reads as prerequisites, so that
+# under make -j it waits for them.
+CHECK_LANE_STAGE   ?= 6_final
+CHECK_TOP_STAGE    ?= 6_final
+CHECK_LANE_NETLIST ?= $(LANE_BUILD)/$(CHECK_LANE_STAGE).v
+CHECK_TOP_NETLIST  ?= $(TOP_BUILD)/$(CHECK_TOP_STAGE).v
+CHECK_TOP_GDS      ?= $(TOP_BUILD)/6_final.gds
 
 CHECK_FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-$(mode)-$(corner)))
 
@@ -21,17 +27,17 @@ CHECK_FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNER
 # ---------------------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------------------
-check-scan-lane:
+check-scan-lane: $(CHECK_LANE_NETLIST)
 	@echo "lane netlist $(CHECK_LANE_NETLIST)"
 	python3 $(CHECK_ROOT)/scripts/scan_shift.py lane $(CHECK_LANE_NETLIST) --work $(CHECK_BUILD)
 
-check-scan-top:
+check-scan-top: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@echo "top netlist $(CHECK_TOP_NETLIST), lane netlist $(CHECK_LANE_NETLIST)"
 	python3 $(CHECK_ROOT)/scripts/scan_shift.py top $(CHECK_TOP_NETLIST) \
 	    --lane-netlist $(CHECK_LANE_NETLIST) --work $(CHECK_BUILD)
 
 # Scan enables of both levels held low in functional mode
-check-scan-enable:
+check-scan-enable: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@echo "top netlist $(CHECK_TOP_NETLIST), lane netlist $(CHECK_LANE_NETLIST)"
 	python3 $(CHECK_ROOT)/scripts/scan_enable_proof.py --lane-netlist $(CHECK_LANE_NETLIST) \
 	    --top-netlist $(CHECK_TOP_NETLIST)
@@ -51,7 +57,9 @@ check-four-state-top:
 # Flat timing, one session a mode and corner
 # ---------------------------------------------------------------------------
 # Sign-off output of each level, which holds layout/final.v and
-# parasitics/CORNER.spef. Both must come from the same chip run.
+# parasitics/CORNER.spef. Both must come from the same chip run. These
+# sessions run after the sign-off of both levels: make signoff-release-1.0
+# and the ECO checks start them from their recipes.
 CHECK_FLAT_LANE ?= $(CHECK_ROOT)/build/signoff/das_lane
 CHECK_FLAT_TOP  ?= $(CHECK_ROOT)/build/signoff/orbit_das
 
@@ -74,6 +82,6 @@ $(CHECK_FLAT_RUNS): check-flat-%:
 # Antennas with diode cells as the only protection
 # ---------------------------------------------------------------------------
 # The chip's GDS holds the lanes', so one run covers both levels.
-check-antenna-top:
+check-antenna-top: $(CHECK_TOP_GDS)
 	python3 $(CHECK_ROOT)/scripts/antenna_strict.py $(CHECK_TOP_GDS) orbit_das \
 	    --work $(CHECK_BUILD)/antenna_strict --threads $(CHECK_THREADS)

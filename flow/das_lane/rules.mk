@@ -5,7 +5,6 @@
 LANE_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LANE_ROOT    := $(abspath $(LANE_FLOW)/../..)
 LANE_BUILD   ?= $(LANE_ROOT)/build/das_lane
-LANE_CORES   ?= 4
 
 LANE_RTL      = $(wildcard $(LANE_ROOT)/rtl/lib/*.sv $(LANE_ROOT)/rtl/lane/*.sv)
 LANE_SDC      = $(LANE_ROOT)/constraints/das_lane.func.sdc
@@ -23,8 +22,11 @@ define lane_openroad
 	@cat $(LANE_BUILD)/logs/$(1).time
 endef
 
-# The views come from the routed lane once it exists, else from placement.
-LANE_VIEWS_DB = $(if $(wildcard $(LANE_BUILD)/6_final.odb),$(LANE_BUILD)/6_final.odb,$(LANE_BUILD)/4_place.odb)
+# The views come from the routed lane. CI, which stops at placement, sets
+# LANE_VIEWS_STAGE=4_place. The database is a prerequisite, so that under
+# make -j no view is written before it is finished.
+LANE_VIEWS_STAGE ?= 6_final
+LANE_VIEWS_DB    ?= $(LANE_BUILD)/$(LANE_VIEWS_STAGE).odb
 
 LANE_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LANE_SRAM     = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -46,11 +48,13 @@ lane-views:     $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/das_lane_$(corner
 # Synthesis
 # ---------------------------------------------------------------------------
 # ORFS tracks neither the synthesis script nor this configuration, so its
-# results are removed first to make it run again.
+# results are removed first to make it run again. ORFS runs serially (-j1):
+# its rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets of one
+# recipe, which make -j would run twice at once into the same files.
 $(LANE_BUILD)/1_synth.odb: $(LANE_RTL) $(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/synth.tcl
 	rm -f $(LANE_BUILD)/1_*
 	/usr/bin/time -f "synth: %e s, %M KB peak" \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(LANE_FLOW)/config.mk \
 	    WORK_HOME=$(LANE_BUILD) \
 	    RESULTS_DIR=$(LANE_BUILD) \
@@ -79,6 +83,9 @@ $(LANE_BUILD)/4_1_global.odb: $(LANE_BUILD)/3_pdn.odb $(LANE_FLOW)/place_global.
 $(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/4_1_global.odb $(LANE_FLOW)/place.tcl
 	$(call lane_openroad,place,$(LANE_FLOW)/place.tcl)
 
+# The stage that writes a database writes its netlist too.
+$(LANE_BUILD)/4_place.v: $(LANE_BUILD)/4_place.odb ;
+
 $(LANE_BUILD)/reports/place.png: $(LANE_BUILD)/4_place.odb $(LANE_FLOW)/image.tcl
 	$(call lane_openroad,image,$(LANE_FLOW)/image.tcl,QT_QPA_PLATFORM=offscreen,-gui)
 
@@ -96,6 +103,8 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_FLOW)/route.tcl
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/finish.tcl
 	$(call lane_openroad,finish,$(LANE_FLOW)/finish.tcl)
+
+$(LANE_BUILD)/6_final.v: $(LANE_BUILD)/6_final.odb ;
 
 $(LANE_BUILD)/reports/final.png: $(LANE_BUILD)/6_final.odb $(LANE_FLOW)/image.tcl
 	$(call lane_openroad,image_final,$(LANE_FLOW)/image.tcl,QT_QPA_PLATFORM=offscreen LANE_IMAGE_DB=$< LANE_IMAGE=final.png,-gui)

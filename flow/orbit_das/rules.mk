@@ -4,16 +4,22 @@
 TOP_FLOW      := flow/orbit_das
 TOP_BUILD     := $(BUILD)/orbit_das
 TOP_ORFS      := $(TOP_BUILD)/orfs
-TOP_CORES     ?= 4
 TOP_SDC       ?= constraints/orbit_das.func.sdc
-LANE_LEF      ?= $(BUILD)/das_lane/views/das_lane.lef
-LANE_LIB      ?= $(BUILD)/das_lane/views/das_lane_slow.lib
-LANE_TYP_LIB  ?= $(BUILD)/das_lane/views/das_lane_typ.lib
-LANE_FAST_LIB ?= $(BUILD)/das_lane/views/das_lane_fast.lib
-LANE_GDS      ?= $(BUILD)/das_lane/6_final.gds
+
+# The lane's files, named as the lane's rules name them, so that make
+# builds them before a stage that reads them
+LANE_LEF      ?= $(LANE_VIEWS)/das_lane.lef
+LANE_LIB      ?= $(LANE_VIEWS)/das_lane_slow.lib
+LANE_TYP_LIB  ?= $(LANE_VIEWS)/das_lane_typ.lib
+LANE_FAST_LIB ?= $(LANE_VIEWS)/das_lane_fast.lib
+LANE_GDS      ?= $(LANE_BUILD)/6_final.gds
 
 TOP_RTL    = $(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/lane/*.sv)
-TOP_COMMON = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/plan.tcl
+
+# libraries.tcl reads the lane's LEF and its Liberty at every corner in
+# each stage, so all four views come before any stage under make -j.
+LANE_VIEW_FILES = $(LANE_LEF) $(LANE_LIB) $(LANE_TYP_LIB) $(LANE_FAST_LIB)
+TOP_COMMON      = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/plan.tcl $(LANE_VIEW_FILES)
 
 # One openroad session a stage, each with its own log and run time. The
 # third argument adds settings, the fourth names the log if not the script.
@@ -43,12 +49,13 @@ top-gds:       $(TOP_BUILD)/6_final.gds
 # Synthesis by ORFS
 # ---------------------------------------------------------------------------
 # ORFS tracks neither this configuration nor the SDC's name, so its results
-# are removed first to make it run again.
+# are removed first to make it run again. ORFS runs serially (-j1), as for
+# the lane.
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl
 	rm -rf $(TOP_ORFS)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	/usr/bin/time -f "synth: %e s, %M KB peak" -o $(TOP_BUILD)/logs/synth.time \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(ROOT)/$(TOP_FLOW)/config.mk \
 	    WORK_HOME=$(ROOT)/$(TOP_ORFS) \
 	    RESULTS_DIR=$(ROOT)/$(TOP_ORFS) \
@@ -76,6 +83,9 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_LIB)
 	$(call top_openroad,place)
+
+# The stage that writes a database writes its netlist too.
+$(TOP_BUILD)/4_place.v: $(TOP_BUILD)/4_place.odb ;
 
 $(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/image.tcl
 	$(call top_openroad,image,-gui)
@@ -119,6 +129,8 @@ $(TOP_BUILD)/objects/reroute.done: $(TOP_BUILD)/objects/eco.done $(TOP_FLOW)/rer
 	test ! -s $(TOP_BUILD)/objects/open_nets.txt
 	touch $(TOP_BUILD)/objects/eco.done
 	touch $@
+
+$(TOP_BUILD)/6_final.v: $(TOP_BUILD)/objects/reroute.done ;
 
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/objects/reroute.done $(TOP_FLOW)/image.tcl
 	$(call top_openroad,image,-gui,TOP_IMAGE_DB=6_final.odb TOP_IMAGE=final.png,image_final)
