@@ -965,8 +965,8 @@ release 1.0 by a scripted stage that copies only the changed registers'
 input cones. ECO 2 is built the same way, as a further patch
 (``eco/eco2/rtl.patch`` and ``eco/eco2/bench.patch``) on the copy that
 holds ECO 1, placed into the routed chip of ECO 1. ``make signoff`` builds
-release 1.0 and ECO 1 to their routed databases and signs off ECO 2 on
-them.
+release 1.0, ECO 1 and ECO 2 and runs the ``signoff`` command on each of
+them and on the lane.
 
 The lane outline is fixed at freeze from the standard-cell area at
 placement, so that the cells fill 52% of the rows that remain after the

@@ -179,7 +179,8 @@ at R8. The items that each run closed are the following:
 
 The following table gives the rebuilds that showed the runs of record to
 repeat. Each is ``make signoff`` in a checkout with an empty build folder
-unless noted, and each gave SIGNOFF PASS at both levels.
+unless noted, and each gave SIGNOFF PASS at every level that it signed
+off.
 
 =====  =======  =======  ============  ===================================================
 Run    Commit   Threads  Time          Result
@@ -201,6 +202,12 @@ C6     79fcbd8  8        2 h           on a replaced machine; every recorded fig
 C7     453b822  8        2 h 31 min    after release 1.0; every figure equal to L3's and
                                        R9's; the sign-off's DRC ran 862 rules against 590
                                        at R9, clean both times
+C8     7cd4800  8        4 h 21 min    ``make -j2 signoff`` with no other setting; SIGNOFF
+                                       PASS for all four levels (``das_lane``,
+                                       ``orbit_das``, ``orbit_das_eco1``,
+                                       ``orbit_das_eco2``), every recorded figure equal,
+                                       netlists equal to the releases'
+                                       (``clean_build_c1.rst``)
 =====  =======  =======  ============  ===================================================
 
 C1 routed differently from R6 because the clock stage ordered two steps by

@@ -2,9 +2,9 @@
 .. clean_build_c1.rst   make signoff from a new checkout
 .. ===========================================================================
 
-===================================================================
-Runs C1, C2, C4, C5 and C6: make signoff from an empty build folder
-===================================================================
+==========================================================================
+Runs C1, C2, C4, C5, C6 and C8: make signoff from an empty build folder
+==========================================================================
 
 1. Run C1
 =========
@@ -169,3 +169,60 @@ orbit_das/1_synth.v        0de8a2941de5b6c0
 orbit_das/6_final.v        0471fd1a4f19d39f
 orbit_das/6_final.def      1445417faf81fc2b
 =========================  ==================
+
+6. Run C8
+=========
+
+Run C8 is ``make -j2 signoff``, with no other setting, in a new clone of
+commit 7cd4800 with an empty build folder, so at the default thread
+counts of 8 for ``NUM_CORES``, ``LANE_CORES`` and ``TOP_CORES``. It built
+the lane, the chip of release 1.0, ECO 1 and ECO 2, ran the ``signoff``
+command on all four levels, lane first and one at a time, and ran the
+project's checks on the lane and on the chip with ECO 2, in 4 hours 21
+minutes (15,675 s, with CI beside it for the first 38 minutes). It
+exited with 0. Each synthesis ran once.
+
+The following table gives its results against the builds of record. The
+digests are the first 16 hex digits of the SHA-256 of each netlist,
+compared with the hand-off manifests of the releases. The sign-off item
+``lock`` reads N/A in a checkout outside the work area, as in C4 and in
+CI.
+
+==========================  ===================================  ======================================
+Item                        C8                                   Build of record
+==========================  ===================================  ======================================
+``das_lane``                SIGNOFF PASS, 29 passed, ``record``  L5: SIGNOFF PASS
+                            16 of 16
+``orbit_das``               SIGNOFF PASS, 30 passed, ``record``  R9 and R10: SIGNOFF PASS
+                            19 of 19
+``orbit_das_eco1``          SIGNOFF PASS, 32 passed, ``record``  E1: SIGNOFF PASS
+                            19 of 19, fault caught
+``orbit_das_eco2``          SIGNOFF PASS, 32 passed, ``record``  E2: SIGNOFF PASS
+                            19 of 19, fault caught
+Lane netlist                ``f5c52a0fb7b8f01f``                 equal (releases 1.1 and 1.2)
+Lane LEF, slow and fast     ``5a915633be677200``,                equal (release 1.1)
+Liberty                     ``f67db49390dbe8d5``,
+                            ``5d20be87b3771872``
+Chip netlist, release 1.0   ``e0ee44c8429e907b``                 equal (release 1.0)
+Chip netlist, ECO 1         ``2afb0e9dffa6f8cb``                 equal (release 1.1)
+Chip netlist, ECO 2         ``5b8febdca28e133f``                 equal (release 1.2)
+==========================  ===================================  ======================================
+
+Every figure that the four runs wrote into their ``report.json`` equals
+its row in ``runs/signoff.csv`` at the six significant digits that the
+file keeps (14 rows of ``das_lane`` and 17 of each chip). The project's
+checks passed: scan shift of the routed lane (2 chains, 1,470 flops),
+four-state simulation of the lane, ``make eco2-fifo-enable``, and on the
+chip with ECO 2 the scan-enable proof, scan shift (8 chains, 9,810
+flops), four-state simulation, flat timing in both modes at three corners
+(func setup +0.038 ns at slow, hold +0.267, +0.149 and +0.081 ns at slow,
+typical and fast), the strict antenna check with no marker and the hold
+cells (2.47%), all equal to E2. The tree check passed with its listed
+miss, the link tree at 4.265 ns insertion and 1.596 ns skew at slow, as
+in E2. The chip floorplan check is not part of ``make signoff``; CI ran it
+and it passed with its listed miss.
+
+The verdict lines of the four sign-off runs and of the project's checks
+are in ``clean_build_c8.txt``. CI (``.ci/run``, empty HOME, 4 threads)
+passed on 7cd4800 in 37 minutes 52 seconds, run beside C8.
+

@@ -42,6 +42,16 @@ chip views of the ECO 2 database, and CI passed on a753f48. The figures
 below come from L5 and E2 unless a row names another run. The runs are
 kept in `runs/README.rst`.
 
+From a new checkout with an empty `build/`, `make -j2 signoff` with no
+other setting (run C8, commit 7cd4800, `runs/clean_build_c1.rst`,
+section 6) built every level again and gave SIGNOFF PASS for all four
+levels whose figures `runs/signoff.csv` records (`das_lane`,
+`orbit_das`, `orbit_das_eco1`, `orbit_das_eco2`). Every recorded figure
+came out equal, the netlists equal those of the releases, and the
+project's checks on the lane and on the chip with ECO 2 passed, the
+tree check with its listed miss. CI, which runs the chip floorplan check
+with its listed miss, passed on the same commit.
+
 Closed: every target in the table below except the two marked as missed,
 the soft-reset and SPI faults of release 1.1, and the read-side drop count
 of release 1.0. ECO 2 added 184 cells (177 copied from the patched
@@ -165,19 +175,30 @@ checks pass with no miss left in `signoff/pending`.
 ```
 make bench              # RTL benches of both levels through signoff
 make ci                 # the CI command (.ci/run): benches, lane flow to placement, early sign-off
-make signoff            # every level to GDS, the whole sign-off, lane first, and the project's checks
+make -j2 signoff        # every level to GDS, the sign-off of all four levels, lane first, and the project's checks
 make handoff            # hand-off views of a build that gave SIGNOFF PASS, into build/handoff
 make eco2-bench         # ECO 2 benches on the patched copy of the sources
 make eco2-fifo-enable   # sample FIFO write enable watched across adc soft resets
 make eco2-image         # the cells of ECO 2 highlighted on the routed chip
-make signoff-release-1.1  # the sign-off of the chips of releases 1.0 and 1.1 run again
+make signoff-release-1.1  # the sign-off and the project's checks of the chips of releases 1.0 and 1.1
 ```
 
-`make signoff` builds the lane and runs its sign-off, builds the chip of
-release 1.0 and ECO 1 to their routed databases, builds ECO 2 on ECO 1
-(`make eco2-gds`, checked by `signoff/orbit_das_eco2.toml`), and runs
-the project's checks on that chip. `make handoff` takes the chip views
-from the build of ECO 2. Release 1.2 was built by `make -j2 signoff
+`make signoff` builds the lane, the chip of release 1.0, ECO 1 on it and
+ECO 2 on ECO 1 (`make eco2-gds`), and runs the `signoff` command on each
+of the four levels whose figures `runs/signoff.csv` records: `das_lane`,
+`orbit_das`, `orbit_das_eco1` and `orbit_das_eco2`, each by its file in
+`signoff/`. The lane's run comes first, since every chip's run reads it,
+and the runs take turns under a lock in `build/`, since a run with
+`--record` rewrites `runs/signoff.csv`. The project's checks then run on
+the lane and on the chip with ECO 2; `make signoff-release-1.1` runs them
+on the chips of releases 1.0 and 1.1 as well (that target has not been
+run since commit 7cd4800 started the chip's checks after its sign-off). Each stage and check has
+the built files that it reads as prerequisites, and flat timing, which reads
+the sign-off folders, starts from the recipe of a target that has the
+chip's sign-off as a prerequisite, so `make -j` starts nothing before its
+inputs are finished. The lane's views, which every chip and ECO stage
+reads, are written from the routed lane. `make handoff` takes the chip
+views from the build of ECO 2. Release 1.2 was built by `make -j2 signoff
 LANE_CORES=8 TOP_CORES=8 NUM_CORES=8 SIGNOFF_FLAGS=--record` of commit
 dd5f53b in a checkout whose lane and chip of release 1.0 had been built
 there from unchanged inputs (`runs/eco2_e2.rst`, section 7), after which
@@ -185,15 +206,20 @@ the recorded `runs/signoff.csv` was committed. Releases 1.1 and 1.0 were
 built by `make signoff` in new checkouts with an empty `build/`
 (`runs/eco1_e1.rst`, section 7, and `runs/closure_r9.rst`, sections 7
 and 8). The scripts of ECO 1 run at commit 8b0833a as they do now, as a
-step of the ECO 2 build.
+step of the ECO 2 build. Run C8 is `make -j2 signoff` of commit 7cd4800
+in a new checkout, as described above.
 
 Every generated file goes into `build/`, which is not committed. The
 lane and chip stages run at `LANE_CORES` and `TOP_CORES` threads, and
-`NUM_CORES` is exported to every tool that make starts. All three are 4
-by default (`.ci/run` sets `NUM_CORES` to 8). The runs of
-record were built with `LANE_CORES=8 TOP_CORES=8 NUM_CORES=8`. Builds at 4
-and 8 threads gave equal results (runs C4 and C5), and no other thread
-count was run, so pin the count to repeat a run of record.
+`NUM_CORES` is exported to every tool that make starts. All three are 8
+by default, the counts with which the runs of record were built
+(`.ci/run` sets `NUM_CORES` to 8 unless it is given, and the other two
+to `NUM_CORES`). Builds at 4 and 8 threads gave equal results at commit
+ae9f3d3 (runs C4 and C5), and no other thread count was run, so keep the
+count to repeat a run of record. CI builds the lane only to placement and
+the chip only to synthesis, and sets `LANE_VIEWS_STAGE=4_place`,
+`CHECK_LANE_STAGE=4_place` and `CHECK_TOP_STAGE=1_synth`, so that the
+lane's views and the netlists of the scan checks come from those stages.
 
 Single stages can be run on their own, for example `make lane-place`,
 `make top-place`, `make top-trees` (insertion and skew of the chip's
