@@ -223,6 +223,17 @@ in E2. The chip floorplan check is not part of ``make signoff``; CI ran it
 and it passed with its listed miss.
 
 The verdict lines of the four sign-off runs and of the project's checks
-are in ``clean_build_c8.txt``. CI (``.ci/run``, empty HOME, 4 threads)
+are in ``clean_build_c8.txt``.
+
+On the C8 build, the checks of ``make signoff-release-1.0`` were run
+afterwards with ``make -j2`` as one command, without the target's
+sign-off, which C8 had run: scan shift of the lane and of the chip of
+release 1.0, the scan-enable proof, four-state simulation of both levels,
+flat timing in both modes at three corners, the strict antenna check, the
+trees and the hold cells. Nothing was rebuilt, and all passed in 895 s,
+the tree check with its listed miss (link tree 4.261 ns and 1.614 ns at
+slow), with the figures of R9: flat setup +0.043 ns in func mode at slow,
+hold +0.078 ns in shift mode at fast, hold cells 2.48%, no antenna
+marker. ``make signoff-release-1.1`` as a whole was not run. CI (``.ci/run``, empty HOME, 4 threads)
 passed on 7cd4800 in 37 minutes 52 seconds, run beside C8.
 

@@ -191,8 +191,10 @@ of the four levels whose figures `runs/signoff.csv` records: `das_lane`,
 and the runs take turns under a lock in `build/`, since a run with
 `--record` rewrites `runs/signoff.csv`. The project's checks then run on
 the lane and on the chip with ECO 2; `make signoff-release-1.1` runs them
-on the chips of releases 1.0 and 1.1 as well (that target has not been
-run since commit 7cd4800 started the chip's checks after its sign-off). Each stage and check has
+on the chips of releases 1.0 and 1.1 as well. That target as a whole has
+not been run since commit 7cd4800 started the chip's checks after its
+sign-off; the checks of release 1.0 were run on the build of run C8 and
+passed. Each stage and check has
 the built files that it reads as prerequisites, and flat timing, which reads
 the sign-off folders, starts from the recipe of a target that has the
 chip's sign-off as a prerequisite, so `make -j` starts nothing before its
